@@ -135,6 +135,26 @@ def fill_layer(name, number, keep_out, patterns):
     report(f"{name}: {total} fill shapes")
 
 
+# Fill the gaps between wires
+# Where the router leaves parallel wires about 2 um apart, squares on a fixed grid rarely fit, so the free area itself is cut into fill. It is opened to the 1 um minimum width (MxFil.a1), kept 0.42 um from wires and earlier fill (MxFil.b, MxFil.c), and cut into tiles of at most 5 um (MxFil.a2). The opening can leave two corners closer than those rules allow, and every piece at such a corner is dropped.
+def fill_gaps(name, number, keep_out):
+    target = layer(number, 22)
+    earlier_fill = pya.Region(top.shapes(target)).sized(um(0.42))
+    free = pya.Region(die) - outside_seal - keep_out - earlier_fill
+    free = free.sized(-um(0.5), -um(0.5), 2).sized(um(0.5), um(0.5), 2)
+    tiles = grid(5.0, 5.0, 5.42, 5.42)
+    pieces = (free & tiles).sized(-um(0.5), -um(0.5), 2).sized(um(0.5), um(0.5), 2)
+    pieces.merge()
+
+    # Drop the pieces that the opening left with a diagonal neck or gap
+    markers = pieces.width_check(um(1.0)).polygons() + pieces.space_check(um(0.42)).polygons()
+    pieces = pieces.not_interacting(markers)
+    top.shapes(target).insert(pieces)
+    report(f"{name}: {pieces.count()} gap fill shapes, {pieces.area() * layout.dbu ** 2:.0f} um2")
+
+
+gap_fill_layers = ["Metal2", "Metal3"]
+
 # Fill Metal1 to Metal5
 # Each metal keeps 0.42 um from wires (MFil.c), and large squares go first with small ones in the gaps, as in the kit's own fill. Metal1 and Metal2 take a closer pitch than the kit's, because they came out near or under the 35% minimum (M1.j, M2.j) with it, and Metal2 closest, since its routing leaves the fewest gaps. The small squares keep at most 0.6 um apart on every layer, because over the busy core the 800 um windows fell under the 25% minimum (MxFil.h) with the kit's gaps, while open areas keep the large squares and stay well under the maximum.
 metal_layers = [("Metal1", 8, 1.0), ("Metal2", 10, 0.6), ("Metal3", 30, 2.0), ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)]
@@ -150,6 +170,8 @@ for name, number, spacing in metal_layers:
         (large, large, large + spacing, large + spacing, spacing),
         (1.0, 1.0, 1.0 + small_spacing, 1.0 + small_spacing, small_spacing),
     ])
+    if name in gap_fill_layers:
+        fill_gaps(name, number, keep_out)
 
 # Fill TopMetal1 and TopMetal2
 # Fill keeps 3 um from the grid (TM1Fil.c, TM2Fil.c), and the kit's 3.05 um pitch gap avoids markers at exactly 3 um.
