@@ -718,7 +718,11 @@ Power grid
 
 A core ring, joined by every VDD and VSS pad, feeds a core grid of
 TopMetal1 and TopMetal2 straps. Metal5 straps cross each SRAM's Metal4
-supply pins.
+supply pins. On the east and west sides, TopMetal2 straps at the grid's pitch
+cross from the ring to the rails inside the pads, so they join every pad of
+those sides. On the north and south sides each core supply pad has a strap of
+its own: VDD (the outer ring) on TopMetal2 onto the pad's rail, and VSS on
+TopMetal1 under the VDD ring onto its rail.
 
 Static IR drop is limited to 2% per rail at 1.25 times the higher of two
 workloads, the functional peak and shift with random data. It is judged as

@@ -39,6 +39,151 @@ add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Join the north and south supply pads to the core ring
+# pdngen links the ring to the pads' rails only on the east and west sides, where its TopMetal2 straps cross the ring's TopMetal1 sides. Each core supply pad on the north and south sides gets a strap of its own: VDD, whose ring is the outer one, on TopMetal2 straight onto the pad's TopMetal2 rail pin, and VSS on TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, with TopVia2 cuts where it crosses the VSS ring. The VSS strap keeps 3 um from the VDD stripes of TopMetal1 that end at the outer ring.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clearance [expr {3 * $dbu}]
+set top_via [$tech findVia TopVia2EWNS]
+set via_pitch [expr {round(2.0 * $dbu)}]
+
+proc ring_side {net_name side} {
+    set found "NULL"
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getWireShapeType] ne "RING" || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            if {$found eq "NULL" || ($side eq "north" && [$box yMin] > [$found yMin]) || ($side eq "south" && [$box yMin] < [$found yMin])} {
+                set found $box
+            }
+        }
+    }
+    return $found
+}
+
+proc rail_pin {inst pin_name layer_name} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+        error "pdn: [$inst getName] has orientation $orient, expected R0 or MX"
+    }
+    set best {}
+    foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            if {$orient eq "R0"} {
+                set y0 [expr {[$box yMin] + [$geometry yMin]}]
+                set y1 [expr {[$box yMin] + [$geometry yMax]}]
+            } else {
+                set y0 [expr {[$box yMax] - [$geometry yMax]}]
+                set y1 [expr {[$box yMax] - [$geometry yMin]}]
+            }
+            set distance [expr {abs(($y0 + $y1) / 2 - $core_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [expr {[$box xMin] + [$geometry xMin]}] $y0 [expr {[$box xMin] + [$geometry xMax]}] $y1]
+            }
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+set linked 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= [$core yMax]} {
+        set side north
+    } elseif {[$box yMax] <= [$core yMin]} {
+        set side south
+    } else {
+        continue
+    }
+
+    # Strap a VDD pad on TopMetal2
+    if {$master eq "sg13g2_IOPadVdd"} {
+        set ring [ring_side VDD $side]
+        lassign [rail_pin $inst vdd TopMetal2] rail_x0 rail_y0 rail_x1 rail_y1
+        set x0 [expr {$rail_x0 + 5 * $dbu}]
+        set x1 [expr {$rail_x1 - 5 * $dbu}]
+        if {$side eq "north"} {
+            set y0 [$ring yMin]
+            set y1 $rail_y1
+        } else {
+            set y0 $rail_y0
+            set y1 [$ring yMax]
+        }
+        set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
+        incr linked
+        continue
+    }
+
+    # Strap a VSS pad on TopMetal1 between the VDD stripes
+    set ring [ring_side VSS $side]
+    lassign [rail_pin $inst vss TopMetal1] rail_x0 rail_y0 rail_x1 rail_y1
+    if {$side eq "north"} {
+        set y0 [$ring yMin]
+        set y1 $rail_y1
+    } else {
+        set y0 $rail_y0
+        set y1 [$ring yMax]
+    }
+    set free [list [list [expr {[$box xMin] + 5 * $dbu}] [expr {[$box xMax] - 5 * $dbu}]]]
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne "TopMetal1" || [$wire yMax] < $y0 || [$wire yMin] > $y1} {
+                continue
+            }
+            set blocked_x0 [expr {[$wire xMin] - $clearance}]
+            set blocked_x1 [expr {[$wire xMax] + $clearance}]
+            set kept {}
+            foreach interval $free {
+                lassign $interval free_x0 free_x1
+                if {$blocked_x1 <= $free_x0 || $blocked_x0 >= $free_x1} {
+                    lappend kept $interval
+                    continue
+                }
+                if {$blocked_x0 > $free_x0} {
+                    lappend kept [list $free_x0 $blocked_x0]
+                }
+                if {$blocked_x1 < $free_x1} {
+                    lappend kept [list $blocked_x1 $free_x1]
+                }
+            }
+            set free $kept
+        }
+    }
+    set widest {0 0}
+    foreach interval $free {
+        if {[lindex $interval 1] - [lindex $interval 0] > [lindex $widest 1] - [lindex $widest 0]} {
+            set widest $interval
+        }
+    }
+    lassign $widest x0 x1
+    if {$x1 - $x0 < 10 * $dbu} {
+        error "pdn: no room for a VSS strap to [$inst getName]"
+    }
+    set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 $y0 $x1 $y1 STRIPE
+    for {set x [expr {$x0 + $dbu}]} {$x + $dbu <= $x1} {incr x $via_pitch} {
+        for {set y [expr {[$ring yMin] + $dbu}]} {$y + $dbu <= [$ring yMax]} {incr y $via_pitch} {
+            odb::dbSBox_create $swire $top_via $x $y STRIPE
+        }
+    }
+    incr linked
+}
+puts "pdn: strapped $linked north and south supply pads to the core ring"
+
 # Check the supplies
 # Cells are not placed yet, so only the fixed pads, macros and grid are checked here.
 check_power_grid -net VDD -floorplanning
