@@ -90,15 +90,45 @@ $(BUILD)/8_route.def: $(BUILD)/8_route.odb
 # Final database and GDS
 gds: $(BUILD)/final.gds
 
+# Extract a routed database
+# The ECO works from the sign-off command's own parasitics of each routed database. Those runs' verdicts are not the sign-off and are not read, but an ECO session stops if its SPEF files are missing.
+PARASITICS = build/signoff/briar_vrc.$(1)/parasitics
+define extract_stage
+	-signoff run signoff/briar_vrc.toml --only parasitics -D stage=$(1) --out build/signoff/briar_vrc.$(1) -j $(NUM_CORES)
+	test -f $(call PARASITICS,$(1))/slow_1p08V_125C.spef
+	test -f $(call PARASITICS,$(1))/fast_1p32V_m40C.spef
+endef
+
+$(call PARASITICS,8_route)/fast_1p32V_m40C.spef: $(BUILD)/8_route.odb
+	$(call extract_stage,8_route)
+
+$(call PARASITICS,8_eco)/fast_1p32V_m40C.spef: $(BUILD)/8_eco.odb
+	$(call extract_stage,8_eco)
+
 # Repair on the routed database
-# The ECO reads the parasitics that a sign-off run extracted from the routed chip.
-ECO_SPEF_DIR ?= build/signoff/briar_vrc/parasitics
-eco: $(BUILD)/8_eco.odb
+# Two rounds repair slews, loads, setup and hold with both corners, each from the extraction of its input, because every round's new wires read worse once extracted than the session estimated them. One session for each mode then repairs hold at the fast corner alone.
+.PHONY: eco
+eco: $(BUILD)/8_eco_capture.odb
 
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call stamp,flow/eco.tcl) $(STAGE_SCRIPTS)
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call PARASITICS,8_route)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl) $(STAGE_SCRIPTS)
+	ECO_SPEF_DIR=$(call PARASITICS,8_route) ECO_INPUT=8_route ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
-$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(call stamp,flow/finish.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl) $(STAGE_SCRIPTS)
+	ECO_SPEF_DIR=$(call PARASITICS,8_eco) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2.log
+
+$(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef: $(BUILD)/8_eco2.odb
+	$(call extract_stage,8_eco2)
+
+$(BUILD)/8_eco_func.odb: $(BUILD)/8_eco2.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/func.sdc) $(STAGE_SCRIPTS)
+	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=func ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco_func $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_func.log
+
+$(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/shift.sdc) $(STAGE_SCRIPTS)
+	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=shift ECO_INPUT=8_eco_func ECO_OUTPUT=8_eco_shift $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_shift.log
+
+$(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/capture.sdc) $(STAGE_SCRIPTS)
+	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=capture ECO_INPUT=8_eco_shift ECO_OUTPUT=8_eco_capture $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_capture.log
+
+$(BUILD)/final.odb: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl) $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -164,8 +194,14 @@ final_clock_report: $(BUILD)/final.odb
 	CLOCK_MODE=shift CLOCK_DATABASE=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/9_clock_shift.log
 
 # Hold buffer area
-hold_area: $(BUILD)/6_cts.odb
-	$(OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(BUILD)/logs/6_hold_area.log
+# The database is the final one once it exists, and the clock tree's until then.
+HOLD_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/6_cts.odb)
+
+CTS_HOLD_LISTS := $(foreach name,func fast shift,$(BUILD)/hold_buffers_$(name).txt)
+HOLD_LISTS ?= $(if $(wildcard $(BUILD)/final.odb),$(CTS_HOLD_LISTS) $(foreach name,route eco eco2 eco_func eco_shift eco_capture,$(BUILD)/hold_buffers_$(name).txt),$(CTS_HOLD_LISTS))
+
+hold_area: $(HOLD_DB)
+	HOLD_DATABASE=$(HOLD_DB) HOLD_LISTS="$(HOLD_LISTS)" $(OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(BUILD)/logs/hold_area.log
 
 # Layout picture
 picture: $(BUILD)/layout.png
@@ -215,18 +251,38 @@ mutants:
 	signoff run signoff/briar_vrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/briar_vrc.function -j $(NUM_CORES)
 
 # Sign-off from a clean checkout
-# The ECO reads the parasitics that sign-off extracts from the routed database, so those are extracted first; that step's own verdict is not the sign-off and is not read, but the ECO stops if its SPEF files are missing.
 signoff:
-	$(MAKE) $(BUILD)/8_route.odb
-	-signoff run signoff/briar_vrc.toml --only parasitics -D stage=8_route --out build/signoff/briar_vrc.route -j $(NUM_CORES)
-	$(MAKE) gds ECO_SPEF_DIR=build/signoff/briar_vrc.route/parasitics
+	$(MAKE) gds
 	$(MAKE) four_state check chains hold_area shift_sim shift_ir
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(NUM_CORES) 2>&1 | tee build/signoff/briar_vrc.log
-	$(MAKE) final_clock_report SIGNOFF_OUT=build/signoff/briar_vrc
+	$(MAKE) final_clock_report handoff SIGNOFF_OUT=build/signoff/briar_vrc
 	@echo "make signoff: the project's scripts passed; the sign-off verdict follows"
 	@tail -n 1 build/signoff/briar_vrc.log
 	@tail -n 1 build/signoff/briar_vrc.log | grep -q "^SIGNOFF PASS"
+
+# Hand-off views
+# The SPEF files and the functional IR-drop maps are sign-off's own, from the run in SIGNOFF_OUT.
+HANDOFF := build/handoff
+.PHONY: handoff
+
+handoff: $(BUILD)/final.gds $(BUILD)/final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
+	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef; \
+	    HANDOFF_CORNER=$${corner%%_*} HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef HANDOFF_DIR=$(HANDOFF) \
+	        $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$${corner%%_*}.log || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/briar_vrc.gds
+	cp $(BUILD)/final.v $(HANDOFF)/briar_vrc.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(HANDOFF)/constraints/
+	cp scan/chains.txt scan/test_pins.txt $(HANDOFF)/scan/
+	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(HANDOFF)/ir/func/
+	cp $(BUILD)/logs/shift_ir.log $(HANDOFF)/ir/shift/
+	cp -r $(BUILD)/shift_ir/. $(HANDOFF)/ir/shift/
+	ls -l $(HANDOFF) $(HANDOFF)/*/
 
 # Continuous integration
 ci: mutants four_state check early

@@ -4,15 +4,7 @@ source flow/load.tcl
 
 # Load the tree at the fast corner alone
 # A forwarded clock's latency is only right with one corner loaded, and the dose outputs need their hold delay against dose_clk at the fast corner.
-set_thread_count $::env(NUM_CORES)
-foreach file $::env(FAST_LIB_FILES) {
-    read_liberty $file
-}
-read_db build/briar_vrc/6_3_cts_shift.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+load_stage 6_3_cts_shift.odb fast
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -23,55 +15,11 @@ puts [format "cts fast: hold wns %.3f ns at fast before repair" [sta::worst_slac
 report_checks -path_delay min -to $dose_outputs -group_path_count 4 -format end -digits 3
 
 # Delay each dose output ahead of its pad
-# The repairer leaves output ports alone (RSZ-0064), so delay cells go in front of each output pad that misses the margin until its hold slack reaches it.
 set before_hold [dict create]
 foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
-proc insert_before {pin master name} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set box [[[[$pin getNet] getFirstOutput] getInst] getBBox]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    [$inst findITerm A] connect [$pin getNet]
-    [$inst findITerm X] connect $net
-    $pin disconnect
-    $pin connect $net
-    return $inst
-}
-
-foreach port $dose_outputs {
-    set port_name [get_full_name $port]
-    set pad "NULL"
-    foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isPad]} {
-            set pad [$iterm getInst]
-        }
-    }
-    if {$pad eq "NULL"} {
-        error "cts fast: no pad found for $port_name"
-    }
-    if {[get_property [find_timing_paths -to $port -path_delay min] slack] >= 0.05} {
-        continue
-    }
-
-    # Drive the pad from a buffer and add small delay cells ahead of it
-    # A delay cell driving the pad itself gave a slow edge that cost up to 1.5 ns at the slow corner, where capture bounds these outputs to one core period.
-    set pad_driver [insert_before [$pad findITerm c2p] sg13g2_buf_4 [$pad getName]_drive]
-    set cells 0
-    for {set round 0} {$round < 8} {incr round} {
-        estimate_parasitics -placement
-        if {[get_property [find_timing_paths -to $port -path_delay min] slack] >= 0.05} {
-            break
-        }
-        insert_before [$pad_driver findITerm A] sg13g2_dlygate4sd1_1 [$pad getName]_hold$round
-        incr cells
-    }
-    puts [format "cts fast: %s hold slack %.3f ns after %d delay cells" $port_name \
-        [get_property [find_timing_paths -to $port -path_delay min] slack] $cells]
-}
+delay_output_hold $dose_outputs 0.05 "cts fast" 1
 
 # Repair the remaining hold at the fast corner
 # With one corner loaded a few edge inputs read up to 20 ps short of the margin that the two-corner repair had met, so they are repaired here as sign-off will time them.

@@ -3,20 +3,7 @@
 source flow/load.tcl
 
 # Load the tree in shift mode
-# The stage loader reads the functional constraints and a session keeps one set, so this stage loads both corners itself with the shift constraints.
-set_thread_count $::env(NUM_CORES)
-define_corners slow fast
-foreach file $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $file
-}
-foreach file $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $file
-}
-read_db build/briar_vrc/6_2_cts_func.odb
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+load_stage 6_2_cts_func.odb {slow fast} constraints/shift.sdc
 set block [ord::get_db_block]
 
 # Report worst slacks

@@ -56,17 +56,8 @@ if {$antenna_nets > 0 || $unrouted > 0} {
     error "detail route: antenna or open nets remain"
 }
 
-# Rename instances that share a net's name
-# Hold cells inserted at a port take the name of the net they drive, and a Verilog netlist or a SPEF cannot hold a cell and a wire of one name.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] != "NULL"} {
-        $inst rename "${name}_cell"
-        incr renamed
-    }
-}
-puts "detail route: renamed $renamed instances that shared a net's name"
+# Rename cells that share a net's name
+rename_shared_names "detail route"
 
 # Save before any extraction
 # Extraction drops the router's patches, so the DEF and database are written first.

@@ -1,16 +1,20 @@
 # Briar-VRC routed-database ECO
 
 source flow/load.tcl
-load_stage 8_route.odb
+set input_stage $::env(ECO_INPUT)
+set output_stage $::env(ECO_OUTPUT)
+set label [string map {8_ ""} $output_stage]
+load_stage $input_stage.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the sign-off parasitics of the routed chip
 # The extraction in this session read setup about 1.7 ns better than sign-off on the same wires, so the repair works from sign-off's own SPEF of each corner.
 set spef_dir $::env(ECO_SPEF_DIR)
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
     if {![file exists $spef_dir/$file]} {
-        error "eco: parasitics $spef_dir/$file not found; run the sign-off on the routed chip first"
+        error "eco: parasitics $spef_dir/$file not found; extract the routed chip first"
     }
     read_spef -corner $corner $spef_dir/$file
 }
@@ -22,48 +26,101 @@ report_tns
 remove_fillers
 global_route -start_incremental
 
-# Repair slews, loads and timing on extracted wires
-# The dose outputs' hold is left out because, with both corners loaded, dose_clk takes the slow pad delay at the fast corner and shows a hold miss that a single-corner session does not.
+# List the pins over their slew or load limit on extracted wires
+# The pads' own limits lie below the board load and are judged by their delay tables, so pad pins are left out.
+set report_file build/briar_vrc/logs/${output_stage}_limits.rpt
+report_check_types -max_slew -max_capacitance -violators -corner slow > $report_file
+set handle [open $report_file]
+set net_pins [dict create]
+set pin_count 0
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line match pin_name]} {
+        continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "eco: pin $pin_name of the limit report is not in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isPad]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+        error "eco: net [$net getName] has no driver"
+    }
+    dict lappend net_pins [$net getName] $pin
+    incr pin_count
+}
+close $handle
+puts "eco: $pin_count core pins on [dict size $net_pins] nets over their slew or load limit"
+
+# Buffer each of those nets
+# repair_design judges a net by its own wire estimate, which put a 300 um read-data net at a quarter of its extracted load, so it is done here by hand. A memory input gets a buffer beside its pin, and any other net a buffer beside its driver that takes over the long wire. The nets are collected first, because a buffer moves the driver onto a new net.
+set buffer_index 0
+dict for {net_name pins} $net_pins {
+    set memory_pins {}
+    foreach pin [lsort -unique $pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend memory_pins $pin
+        }
+    }
+    if {[llength $memory_pins] > 0} {
+        foreach pin $memory_pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${label}_limit_buffer$buffer_index -net_name ${label}_limit_net$buffer_index
+            puts "eco: buffer $buffer_index beside [get_full_name $pin]"
+            incr buffer_index
+        }
+    } else {
+        set pin [lindex $pins 0]
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${label}_limit_buffer$buffer_index -net_name ${label}_limit_net$buffer_index
+        puts "eco: buffer $buffer_index at the driver of $net_name"
+        incr buffer_index
+    }
+}
+
+# Buffer the clock sinks that see slow edges
+# Sign-off holds clock-pin slew to 150 ps at the typical corner, which this session does not load. On the same wires the slow corner's slews read about 1.22 times the typical ones, so any clock pin over 160 ps here gets a buffer beside it, shared by the slow sinks of its net. These are sinks that the tree builder reached from a buffer that legalization had put across a memory.
+set clock_slew_limit 0.160
+set clock_sinks [dict create]
+foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        dict lappend clock_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+set clock_index 0
+dict for {net_name pins} $clock_sinks {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+        -buffer_name ${label}_clock_buffer$clock_index -net_name ${label}_clock_net$clock_index
+    puts "eco: clock buffer $clock_index for $count sinks of $net_name"
+    incr clock_index
+}
+
+# Repair timing on extracted wires
+# repair_design is left out, because on its own wire estimates it chained a weak fanout buffer onto a 160 fF net that extraction then read 1.1 ns slower. The dose outputs' hold is left out because, with both corners loaded, dose_clk takes the slow pad delay at the fast corner and shows a hold miss that a single-corner session does not.
 set_false_path -hold -to [get_ports {dose_data[*] dose_line_start dose_valid}]
-repair_design
 repair_timing -setup -setup_margin 0.05
 
 # Repair hold and list its cells
-repair_hold_listed build/briar_vrc/hold_buffers_eco.txt "# Generated by flow/eco.tcl, the cells that hold repair inserted on the routed database" eco
-
-# Legalize the new and resized cells
-detailed_placement
-check_placement
-global_connect
+repair_hold_listed build/briar_vrc/hold_buffers_$label.txt "# Generated by flow/eco.tcl, the cells that hold repair inserted on the routed database in the $label session" $label
 
 # Reroute what changed
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -end_incremental
-set route_args [list -output_drc build/briar_vrc/logs/8_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas left by rerouting
-for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
-    if {$antenna_nets == 0} {
-        break
-    }
-    puts "eco: antenna round $round, $antenna_nets nets"
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route {*}$route_args
-}
-
-# Fill empty sites again
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-# Stop on routing faults
-set antenna_nets [check_antennas]
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations, $antenna_nets antenna nets"
-if {$violations > 0 || $antenna_nets > 0} {
-    error "eco: routing or antenna faults remain"
-}
-
-save_stage 8_eco.odb
+reroute_repairs $label build/briar_vrc/logs/${output_stage}_drc.rpt
+save_stage $output_stage.odb

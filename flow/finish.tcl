@@ -1,7 +1,7 @@
 # Briar-VRC final database
 
 source flow/load.tcl
-load_stage 8_eco.odb
+load_stage 8_eco_capture.odb
 
 # Write the netlist and the DEF for streaming
 write_verilog build/briar_vrc/final.v

@@ -1,7 +1,7 @@
 # Hold buffer area
 
 set database [expr {[info exists ::env(HOLD_DATABASE)] ? $::env(HOLD_DATABASE) : "build/briar_vrc/6_cts.odb"}]
-set list_files [expr {[info exists ::env(HOLD_LISTS)] ? $::env(HOLD_LISTS) : "build/briar_vrc/hold_buffers_func.txt build/briar_vrc/hold_buffers_fast.txt build/briar_vrc/hold_buffers_shift.txt build/briar_vrc/hold_buffers_route.txt build/briar_vrc/hold_buffers_eco.txt"}]
+set list_files [expr {[info exists ::env(HOLD_LISTS)] ? $::env(HOLD_LISTS) : "build/briar_vrc/hold_buffers_func.txt build/briar_vrc/hold_buffers_fast.txt build/briar_vrc/hold_buffers_shift.txt build/briar_vrc/hold_buffers_route.txt build/briar_vrc/hold_buffers_eco.txt build/briar_vrc/hold_buffers_eco2.txt build/briar_vrc/hold_buffers_eco_func.txt build/briar_vrc/hold_buffers_eco_shift.txt build/briar_vrc/hold_buffers_eco_capture.txt"}]
 set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : 8.0}]
 puts "hold area: $database with $list_files, limit $limit% of standard-cell area"
 
