@@ -26,15 +26,19 @@ report_tns
 remove_fillers
 global_route -start_incremental
 
-# List the pins over their slew or load limit on extracted wires
-# The pads' own limits lie below the board load and are judged by their delay tables, so pad pins are left out.
+# List the pins within 10% of their slew or load limit on extracted wires
+# Rerouting the repaired nets changes their neighbours' coupling, so pins just inside a limit are buffered too; without that margin the second round left two pins 1% and 2% over. The pads' own limits lie below the board load and are judged by their delay tables, so pad pins are left out.
+set limit_margin 0.10
 set report_file build/briar_vrc/logs/${output_stage}_limits.rpt
-report_check_types -max_slew -max_capacitance -violators -corner slow > $report_file
+report_check_types -max_slew -max_capacitance -max_count 500 -digits 4 -corner slow > $report_file
 set handle [open $report_file]
 set net_pins [dict create]
 set pin_count 0
 foreach line [split [read $handle] "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line match pin_name]} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+\((VIOLATED|MET)\)$} $line match pin_name limit slack]} {
+        continue
+    }
+    if {$slack >= $limit_margin * $limit} {
         continue
     }
     set pin [sta::find_pin $pin_name]
@@ -53,7 +57,7 @@ foreach line [split [read $handle] "\n"] {
     incr pin_count
 }
 close $handle
-puts "eco: $pin_count core pins on [dict size $net_pins] nets over their slew or load limit"
+puts "eco: $pin_count core pins on [dict size $net_pins] nets within 10% of their slew or load limit or over it"
 
 # Buffer each of those nets
 # repair_design judges a net by its own wire estimate, which put a 300 um read-data net at a quarter of its extracted load, so it is done here by hand. A memory input gets a buffer beside its pin, and any other net a buffer beside its driver that takes over the long wire. The nets are collected first, because a buffer moves the driver onto a new net.

@@ -40,7 +40,7 @@ add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Join the north and south supply pads to the core ring
-# pdngen links the ring to the pads' rails only on the east and west sides, where its TopMetal2 straps cross the ring's TopMetal1 sides. Each core supply pad on the north and south sides gets a strap of its own: VDD, whose ring is the outer one, on TopMetal2 straight onto the pad's TopMetal2 rail pin, and VSS on TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, with TopVia2 cuts where it crosses the VSS ring. The VSS strap keeps 3 um from the VDD stripes of TopMetal1 that end at the outer ring.
+# pdngen links the ring to the pads' rails only on the east and west sides, where its TopMetal2 straps cross the ring's TopMetal1 sides. Each core supply pad on the north and south sides gets a strap of its own: VDD, whose ring is the outer one, on TopMetal2 straight onto the pad's TopMetal2 rail pin, and VSS on TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, with TopVia2 cuts where it crosses the VSS ring. Straps are at most 20 um wide, because the top metals need slits above 30 um (Slt.c), and the VSS strap keeps 3 um from every TopMetal1 stripe, so that its cuts never meet the grid's own.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,6 +48,7 @@ set core [$block getCoreArea]
 set clearance [expr {3 * $dbu}]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(2.0 * $dbu)}]
+set strap_width [expr {20 * $dbu}]
 
 proc ring_side {net_name side} {
     set found "NULL"
@@ -113,8 +114,8 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_IOPadVdd"} {
         set ring [ring_side VDD $side]
         lassign [rail_pin $inst vdd TopMetal2] rail_x0 rail_y0 rail_x1 rail_y1
-        set x0 [expr {$rail_x0 + 5 * $dbu}]
-        set x1 [expr {$rail_x1 - 5 * $dbu}]
+        set x0 [expr {($rail_x0 + $rail_x1) / 2 - $strap_width / 2}]
+        set x1 [expr {$x0 + $strap_width}]
         if {$side eq "north"} {
             set y0 [$ring yMin]
             set y1 $rail_y1
@@ -139,7 +140,7 @@ foreach inst [$block getInsts] {
         set y1 [$ring yMax]
     }
     set free [list [list [expr {[$box xMin] + 5 * $dbu}] [expr {[$box xMax] - 5 * $dbu}]]]
-    foreach swire [[$block findNet VDD] getSWires] {
+    foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
         foreach wire [$swire getWires] {
             if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne "TopMetal1" || [$wire yMax] < $y0 || [$wire yMin] > $y1} {
                 continue
@@ -169,10 +170,13 @@ foreach inst [$block getInsts] {
             set widest $interval
         }
     }
-    lassign $widest x0 x1
-    if {$x1 - $x0 < 10 * $dbu} {
+    lassign $widest free_x0 free_x1
+    if {$free_x1 - $free_x0 < 10 * $dbu} {
         error "pdn: no room for a VSS strap to [$inst getName]"
     }
+    set width [expr {min($strap_width, $free_x1 - $free_x0)}]
+    set x0 [expr {($free_x0 + $free_x1) / 2 - $width / 2}]
+    set x1 [expr {$x0 + $width}]
     set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
     odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 $y0 $x1 $y1 STRIPE
     for {set x [expr {$x0 + $dbu}]} {$x + $dbu <= $x1} {incr x $via_pitch} {
