@@ -1300,8 +1300,15 @@ module briar_vrc_tb;
     $display("ERROR flags ok");
 
     // Send frames of odd lengths
-    spi_write_early_cs(ADDR_DOSE, 16'h0033);
-    expect_register(ADDR_DOSE, 16'h0033, "write with spi_cs_n raised 20 ns after the last rising edge");
+    // Raise spi_cs_n 20 ns after the last rising edge at eight phases of the core clock
+    for (int phase = 0; phase < 8; phase++) begin
+      #(SPI_GAP_NS);
+      @(posedge clk_core);
+      #(1.0 + phase * core_period_ns / 8.0);
+      spi_write_early_cs(ADDR_DOSE, 16'h0030 + phase);
+      expect_register(ADDR_DOSE, 16'h0030 + phase,
+                      $sformatf("write with spi_cs_n raised 20 ns after the last rising edge, phase %0d/8", phase));
+    end
     spi_write_clocks(ADDR_DOSE, 16'h0044, 30);
     expect_register(ADDR_DOSE, 16'h0044, "write with extra clocks");
     spi_write_clocks(ADDR_DOSE, 16'h0077, 23);
