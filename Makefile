@@ -24,7 +24,7 @@ ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_SCRIPTS := $(call stamp,flow/load.tcl constraints/func.sdc)
 
-.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area picture check bench mutants four_state early ci clean
+.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants four_state early ci clean
 
 all: report picture
 
@@ -73,7 +73,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_global_place.odb $(call stamp,flow/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/4_detail_place.log
 
 # Routing
-.PHONY: global_route route gds route_picture
+.PHONY: global_route route gds route_picture runs_pictures
 
 global_route: $(BUILD)/7_global_route.odb
 
@@ -148,6 +148,11 @@ $(BUILD)/route_layout.png: $(BUILD)/final.odb $(call stamp,flow/route_picture.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_picture.tcl 2>&1 | tee $(BUILD)/logs/9_picture.log
 	convert $(BUILD)/route_layout.jpg $@
 
+# The committed pictures in runs/ are these two, scaled down and reduced to a small palette
+runs_pictures: $(BUILD)/layout.png $(BUILD)/route_layout.png
+	convert $(BUILD)/layout.png -resize 560x -colors 48 runs/place_layout.png
+	convert $(BUILD)/route_layout.png -resize 640x -colors 64 runs/route_layout.png
+
 # Placement reports and facts
 report: $(BUILD)/place_facts.json
 
@@ -203,6 +208,21 @@ HOLD_LISTS ?= $(if $(wildcard $(BUILD)/final.odb),$(CTS_HOLD_LISTS) $(foreach na
 hold_area: $(HOLD_DB)
 	HOLD_DATABASE=$(HOLD_DB) HOLD_LISTS="$(HOLD_LISTS)" $(OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(BUILD)/logs/hold_area.log
 
+# Signal routing layers of the routed chip
+# This stands in for the sign-off routing layer check, which counts the bond pads' TopMetal2 pins as signal wiring.
+route_layers: $(BUILD)/final.def
+	python3 scripts/check_route_layers.py $(TECH_LEF) $(BUILD)/final.def 2>&1 | tee $(BUILD)/logs/route_layers.log
+
+# The route layer check on its own cases: the good one must pass and each bad one must fail
+route_layers_cases:
+	python3 scripts/check_route_layers.py $(TECH_LEF) tests/cases/route_layers_good.def
+	for case in wire via unknown; do \
+	    if python3 scripts/check_route_layers.py $(TECH_LEF) tests/cases/route_layers_$$case.def; then \
+	        echo "route_layers_cases: $$case was not caught"; exit 1; \
+	    fi; \
+	done
+	@echo "route_layers_cases: the good case passed and the three bad cases failed"
+
 # Layout picture
 picture: $(BUILD)/layout.png
 
@@ -255,7 +275,7 @@ mutants:
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) gds
-	$(MAKE) four_state check chains hold_area shift_sim shift_ir
+	$(MAKE) four_state check chains hold_area route_layers shift_sim shift_ir
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
 	$(MAKE) final_clock_report handoff SIGNOFF_OUT=build/signoff/briar_vrc
@@ -287,7 +307,7 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	ls -l $(HANDOFF) $(HANDOFF)/*/
 
 # Continuous integration
-ci: mutants four_state check early
+ci: mutants four_state route_layers_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)
