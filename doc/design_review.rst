@@ -130,7 +130,8 @@ A later change to the architecture gets the same review before it is built.
      - high
      - Address and data are copied into holding flops at the 24th edge and
        a request toggle flips. Both are reset by rst_n only.
-     - +test=spi
+     - +test=spi (spi_cs_n raised 20 ns after the 24th edge at eight phases
+       of the core clock)
    * - S3
      - An input-port reset loses records that the controller has fully sent
      - Three records have been sent in full and wait in the beat FIFO when

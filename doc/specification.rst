@@ -722,7 +722,10 @@ supply pins. On the east and west sides, TopMetal2 straps at the grid's pitch
 cross from the ring to the rails inside the pads, so they join every pad of
 those sides. On the north and south sides each core supply pad has a strap of
 its own: VDD (the outer ring) on TopMetal2 onto the pad's rail, and VSS on
-TopMetal1 under the VDD ring onto its rail.
+TopMetal1 under the VDD ring onto its rail. These straps are at most 20 um
+wide, below the width at which the top metals need slits, and the VSS strap
+keeps 3 um from every TopMetal1 stripe of the grid, so that its TopVia2 cuts
+never meet the grid's.
 
 Static IR drop is limited to 2% per rail at 1.25 times the higher of two
 workloads, the functional peak and shift with random data. It is judged as

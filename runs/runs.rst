@@ -16,3 +16,6 @@ row comes from the sign-off run with extracted parasitics.
    "route 2, final tree", a1b4892, "GDS, full sign-off", -0.530, n/a, -0.136, 0, "10 (M2Fil.h to M5Fil.h)", "643,254", signoff_01.rst
    "route 3, repair at global route", 21b044a, "GDS, full sign-off (full2)", -0.797, -6.168, -0.098, 0, "2 (M2Fil.h, M3Fil.h)", "644,999", eco_01.rst
    "ECO 1, from sign-off parasitics", 9940853, "GDS, full sign-off (full3)", -0.168, -0.281, -0.098, 0, "2 (M2Fil.h, M3Fil.h)", "645,525", eco_01.rst
+   "place 3, read flops at memory pins", a5a4ada, detailed placement, -0.068, n/a, "n/a (ideal clock)", n/a, n/a, n/a, eco_02.rst
+   "full4, extracted ECO rounds", b26226e, "GDS and project scripts; sign-off cut off by a machine stop", n/a, n/a, "+0.026 (capture fast, ECO session)", 0, n/a, n/a, eco_02.rst
+   "full5, narrow supply straps", 973ff66, "GDS, full sign-off (SIGNOFF OPEN)", +0.533, 0, +0.027, 0, 0, "646,761", signoff_02.rst
