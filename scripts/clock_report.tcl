@@ -130,6 +130,40 @@ foreach clock $clocks {
     }
 }
 
+# Measure the trunks
+# Each trunk is a chain of repeaters u_<prefix>_trunk_<n> from the pad to the root. The rate is the late arrival at the last repeater's output less that at the first, over the Manhattan distance between them; the first repeater's own arrival holds the pad and its board driver.
+if {$mode eq "func"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {prefix clock} {clock clk_core edge_clock edge_clk spi_clock spi_sclk} {
+        set points {}
+        for {set index 0} {[set inst [$block findInst u_${prefix}_trunk_$index]] ne "NULL"} {incr index} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set pin [get_pins u_${prefix}_trunk_$index/X]
+            set arrival [insertion [get_property $pin arrival_max_rise] $clock]
+            puts [format "clock report: %s trunk repeater %d at (%.0f, %.0f) um, late arrival %.3f ns" $clock $index $x $y $arrival]
+            lappend points [list $x $y $arrival]
+        }
+        if {[llength $points] < 2} {
+            puts "clock report: $clock trunk has [llength $points] repeaters, expected two or more"
+            incr failures
+            continue
+        }
+        lassign [lindex $points 0] x0 y0 a0
+        lassign [lindex $points end] x1 y1 a1
+        set length 0.0
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            lassign [lindex $points [expr {$index - 1}]] xa ya
+            lassign [lindex $points $index] xb yb
+            set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+        }
+        puts [format "clock report: %s trunk %.0f um from the first repeater to the root, %.3f ns, %.2f ns/mm" \
+            $clock $length [expr {$a1 - $a0}] [expr {($a1 - $a0) / ($length / 1000.0)}]]
+    }
+}
+
 # Fail on any miss
 if {$failures > 0} {
     error "clock report: $failures limits missed in $mode mode"
