@@ -103,3 +103,24 @@ shift_sim (final netlist, 100 MHz pad clock)  SHIFT PASS, 8 of 8 chains
 shift_ir (placement parasitics, estimate)     0.143% VDD, 0.119% VSS at 1.25 x
                                               28.84 mW
 ============================================= ===================================
+
+Clock trunks
+------------
+
+``make final_clock_report`` now also measures each trunk on the extracted
+parasitics at the slow corner with OCV: the late arrival at each repeater's
+output and the rate from the first repeater to the root. On run full5's
+database and parasitics (the report rerun after the run, with the script of commit ``f66c7aa``)::
+
+    clock report: clk_core trunk 1442 um from the first repeater to the root, 0.436 ns, 0.30 ns/mm
+    clock report: edge_clk trunk 794 um from the first repeater to the root, 0.298 ns, 0.38 ns/mm
+    clock report: spi_sclk trunk 1148 um from the first repeater to the root, 0.531 ns, 0.46 ns/mm
+
+The clk_core trunk runs at 0.30 ns/mm against the plan's 0.4 ns/mm, and its
+first repeater's output arrives 0.573 ns after the pad's edge (pad and board
+driver). The spi_sclk trunk's last segment drives the root's whole fanout, and
+its rate is the highest. The trunk nets are routed mostly on Metal2 and
+Metal3: the double-width rule is on them, but the router is not held to
+Metal4 and Metal5 for them. On the placed database before the tree, which has
+no trunk, the report fails as it should.
+
