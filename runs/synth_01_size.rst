@@ -6,22 +6,22 @@ The whole chip was synthesized once in OpenROAD-flow-scripts (hierarchical,
 statistics were counted by ``scripts/count_cells.py``. Buffers, ties, pads and
 SRAM macros are left out of the logic count.
 
-=============== =========== =======
-unit            logic cells flops
-=============== =========== =======
-edge_port             1,710     588
-ingest                2,580     542
-intersect_unit        3,676     501
-sort_array           16,836   1,780
-span_fill             3,974     736
-row_buffers             434       9
-dose_port               315     126
-spi_regs                523     148
-test_ctrl                31       2
-reset_ctrl              161      28
-other (wrappers)        279     256
-briar_vrc            30,519   4,716
-=============== =========== =======
+================ =========== =======
+unit             logic cells flops
+================ =========== =======
+edge_port              1,710     588
+ingest                 2,580     542
+intersect_unit         3,676     501
+sort_array            16,836   1,780
+span_fill              3,974     736
+row_buffers              434       9
+dose_port                315     126
+spi_regs                 523     148
+test_ctrl                 31       2
+reset_ctrl               161      28
+other (wrappers)         279     256
+briar_vrc             30,519   4,716
+================ =========== =======
 
 Each sort entry costs 260 logic cells and 26 flops, so the sorted array is
 about 70% larger than the plan's 10,000 cells. The entry holds a 25-bit key and
