@@ -61,10 +61,12 @@ puts "eco: $pin_count core pins on [dict size $net_pins] nets within 10% of thei
 
 # Buffer each of those nets
 # repair_design judges a net by its own wire estimate, which put a 300 um read-data net at a quarter of its extracted load, so it is done here by hand. A memory input gets a buffer beside its pin, and any other net a buffer beside its driver that takes over the long wire. The nets are collected first, because a buffer moves the driver onto a new net.
+# Nets and pins are taken in order of name: STA pin handles are addresses, and an order by handle gave the buffers other names and the router another start in a repeat run.
 set buffer_index 0
-dict for {net_name pins} $net_pins {
+foreach net_name [lsort [dict keys $net_pins]] {
+    set pins [sort_pins_by_name [dict get $net_pins $net_name]]
     set memory_pins {}
-    foreach pin [lsort -unique $pins] {
+    foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
             lappend memory_pins $pin
@@ -101,7 +103,8 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
     }
 }
 set clock_index 0
-dict for {net_name pins} $clock_sinks {
+foreach net_name [lsort [dict keys $clock_sinks]] {
+    set pins [sort_pins_by_name [dict get $clock_sinks $net_name]]
     set sum_x 0
     set sum_y 0
     foreach pin $pins {

@@ -59,6 +59,15 @@ proc insert_before {pin master name} {
     return $inst
 }
 
+# Sort STA pins by their full names
+proc sort_pins_by_name {pins} {
+    set named {}
+    foreach pin $pins {
+        lappend named [list [get_full_name $pin] $pin]
+    }
+    return [lmap entry [lsort -unique -index 0 $named] {lindex $entry 1}]
+}
+
 # Delay output ports to their hold margin
 # The repairer leaves output ports alone (RSZ-0064), so delay cells go in front of each output pad that misses the margin until its hold slack reaches it. A delay cell driving the pad itself gave a slow edge that cost up to 1.5 ns at the slow corner, where capture bounds these outputs to one core period, so a buffer drives each pad and the delay cells go ahead of it. With estimate set, the placement estimate is refreshed after each cell; a session on extracted parasitics leaves the new short nets without wire load, which understates their delay.
 proc delay_output_hold {ports margin label estimate} {
@@ -105,6 +114,58 @@ proc delay_output_hold {ports margin label estimate} {
     }
 }
 
+# Read the violating nets and pins of an antenna report
+# The checker writes a 'Net:' line, then a 'Pin:' line for each pin of that net, and marks each failed ratio VIOLATED. A report whose violations can't be placed on a pin stops the stage.
+proc read_antenna_violations {report expected_nets} {
+    set handle [open $report]
+    set net_name ""
+    set pin_name ""
+    set found {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line match name]} {
+            set net_name $name
+            set pin_name ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line match name]} {
+            set pin_name $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            if {$net_name eq "" || $pin_name eq ""} {
+                close $handle
+                error "antenna report $report: a violation before any net and pin"
+            }
+            set entry [list $net_name $pin_name]
+            if {[lsearch -exact $found $entry] < 0} {
+                lappend found $entry
+            }
+        }
+    }
+    close $handle
+    set nets [lsort -unique [lmap entry $found {lindex $entry 0}]]
+    if {[llength $nets] != $expected_nets} {
+        error "antenna report $report: [llength $nets] violating nets read, the checker counted $expected_nets"
+    }
+    return $found
+}
+
+# Place an antenna diode beside a pin and join it to the pin's net
+proc add_diode_beside {net_name pin_name diode_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "antenna diode: net $net_name not found"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "antenna diode: cell $inst_name of pin $pin_name not found"
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $diode_name]
+    set box [$inst getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts "antenna diode $diode_name beside $pin_name on $net_name"
+}
+
 # Reroute a repaired database
 # The session must have opened the routing with global_route -start_incremental before its edits.
 proc reroute_repairs {label drc_report} {
@@ -117,13 +178,38 @@ proc reroute_repairs {label drc_report} {
     detailed_route {*}$route_args
 
     # Repair antennas left by rerouting
-    for {set round 1} {$round <= 3} {incr round} {
-        set antenna_nets [check_antennas]
+    # repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
+    set tag [regsub -all {[^A-Za-z0-9]+} $label _]
+    for {set round 1} {$round <= 4} {incr round} {
+        set report build/briar_vrc/logs/${tag}_antenna_$round.rpt
+        set antenna_nets [check_antennas -report_file $report]
         if {$antenna_nets == 0} {
             break
         }
-        puts "$label: antenna round $round, $antenna_nets nets"
-        repair_antennas sg13g2_antennanp -ratio_margin 30
+        set violations [read_antenna_violations $report $antenna_nets]
+        puts "$label: antenna round $round, $antenna_nets nets: [join [lmap entry $violations {join $entry { at }}] {, }]"
+        if {$round == 4} {
+            break
+        }
+        if {$round >= 2} {
+            global_route -start_incremental
+            set index 0
+            foreach entry $violations {
+                lassign $entry net_name pin_name
+                for {set copy 0} {$copy < 2} {incr copy} {
+                    while {[[ord::get_db_block] findInst ${tag}_antenna_diode$index] ne "NULL"} {
+                        incr index
+                    }
+                    add_diode_beside $net_name $pin_name ${tag}_antenna_diode$index
+                }
+            }
+            detailed_placement
+            check_placement
+            global_connect
+            global_route -end_incremental
+        } else {
+            repair_antennas sg13g2_antennanp -ratio_margin 30
+        }
         detailed_route {*}$route_args
     }
 
