@@ -1089,6 +1089,69 @@ module briar_vrc_tb;
       send_hold_fences = 1'b0;
     end
     finish_case();
+    test_mode_clocks();
+  endtask
+
+  // Test-mode clocking seen at edge_ready
+  // The specification clocks the edge domain from clk_group[0] in test mode: every rising clk_core edge in capture, and the edges of stagger slot 0, one in four, in shift. edge_ready is launched in that domain, so from a release of rst_n in either mode it may move only at such an edge. It must also rise: in capture once the initialization pass has ended, and in shift either the same way (the RTL, which has no chains) or once the ones held on edge_data have shifted along group 0's chains to its flop (a netlist with chains). rst_n bypasses the reset synchronizers in test mode and clears the stagger counter, so the first rising edge after the release is in slot 0.
+  bit test_clock_check = 1'b0;
+  bit test_clock_shift = 1'b0;
+  int test_clock_edges = 0;
+  realtime test_clock_rise = -1.0;
+
+  always @(posedge clk_core) begin
+    if (test_clock_check) begin
+      test_clock_rise = $realtime;
+      test_clock_edges++;
+    end
+  end
+
+  always @(edge_ready) begin
+    if (test_clock_check) begin
+      if (test_clock_rise != $realtime)
+        fail($sformatf("%s mode: edge_ready moved at %0.3f ns, not at a rising clk_core edge (last at %0.3f ns)",
+                       test_clock_shift ? "shift" : "capture", $realtime, test_clock_rise));
+      else if (test_clock_shift && (test_clock_edges - 1) % 4 != 0)
+        fail($sformatf("shift mode: edge_ready moved at rising clk_core edge %0d after the release, outside stagger slot 0",
+                       test_clock_edges - 1));
+    end
+  end
+
+  task automatic test_mode_clocks();
+    for (int shift = 0; shift < 2; shift++) begin
+      string label;
+      int limit;
+      label = shift ? "shift mode" : "capture mode";
+      limit = shift ? int'(16.0 * READY_AFTER_CHIP_NS / core_period_ns) : int'(4.0 * READY_AFTER_CHIP_NS / core_period_ns);
+      monitor_armed = 1'b0;
+      send_enable = 1'b0;
+      rx_active = 1'b0;
+      rst_n = 1'b0;
+      #(100.0);
+      edge_valid = 1'b0;
+      edge_data = 16'hFFFF;
+      test_mode = 1'b1;
+      scan_en = shift[0];
+      test_clock_shift = shift[0];
+      #(100.0);
+      if (edge_ready !== 1'b0) fail({label, ": edge_ready high while rst_n is low"});
+      @(negedge clk_core);
+      test_clock_edges = 0;
+      test_clock_check = 1'b1;
+      rst_n = 1'b1;
+      while (edge_ready !== 1'b1 && test_clock_edges < limit) @(posedge clk_core);
+      #(1.0);
+      if (edge_ready !== 1'b1)
+        fail($sformatf("%s: edge_ready did not rise within %0d clk_core edges of the release", label, limit));
+      else
+        $display("%s: edge_ready rose at rising clk_core edge %0d after the release", label, test_clock_edges - 1);
+      repeat (16) @(posedge clk_core);
+      test_clock_check = 1'b0;
+    end
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
   endtask
 
   task automatic test_reset_min();
