@@ -19,4 +19,5 @@ row comes from the sign-off run with extracted parasitics.
    "place 3, read flops at memory pins", a5a4ada, detailed placement, -0.068, n/a, "n/a (ideal clock)", n/a, n/a, n/a, eco_02.rst
    "full4, extracted ECO rounds", b26226e, "GDS and project scripts; sign-off cut off by a machine stop", n/a, n/a, "+0.026 (capture fast, ECO session)", 0, n/a, n/a, eco_02.rst
    "full5, narrow supply straps", 973ff66, "GDS, full sign-off (FAIL on the stale record, then OPEN with --record)", +0.533, 0, +0.027, 0, 0, "646,761", signoff_02.rst
-   "full6, repeat from an empty build", 5358b0b, "second ECO round: stopped, one antenna net left", n/a, n/a, n/a, 0, "1 antenna net", n/a, README.rst
+   "full6, repeat from an empty build", 5358b0b, "second ECO round: stopped, one antenna net left (ECO pins taken by address)", n/a, n/a, n/a, 0, "1 antenna net", n/a, signoff_03.rst
+   "full7, ECO in order of name, diodes at listed pins", 6b5852d, "GDS, full sign-off (OPEN, record passed)", +0.532, 0, +0.027, 0, 0, "646,690", signoff_03.rst
