@@ -102,3 +102,14 @@ shift_sim (final netlist, 100 MHz pad clock)  SHIFT PASS, 8 of 8 chains
 shift_ir (placement parasitics, estimate)     0.143% VDD, 0.119% VSS at 1.25 x
                                               28.83 mW
 ============================================= ===================================
+
+Repeat (full8)
+--------------
+
+``make signoff NUM_CORES=8`` was run again in a fresh clone with an empty
+build folder at commit ``871a5bd``, whose flow inputs equal those of
+``6b5852d`` (the commits between them change the bench and the records). The
+routed DEF (``8_route.def``), the final DEF and the final netlist were byte for
+byte equal to full7's (MD5 ``08df0f6a...``, ``674de24c...`` and
+``9fa5223f...``), and the lists of cells that each of the five ECO sessions
+added were equal too. The routed DEF also equals those of full5 and full6.
