@@ -21,4 +21,4 @@ row comes from the sign-off run with extracted parasitics.
    "full5, narrow supply straps", 973ff66, "GDS, full sign-off (FAIL on the stale record, then OPEN with --record)", +0.533, 0, +0.027, 0, 0, "646,761", signoff_02.rst
    "full6, repeat from an empty build", 5358b0b, "second ECO round: stopped, one antenna net left (ECO pins taken by address)", n/a, n/a, n/a, 0, "1 antenna net", n/a, signoff_03.rst
    "full7, ECO in order of name, diodes at listed pins", 6b5852d, "GDS, full sign-off (OPEN, record passed)", +0.532, 0, +0.027, 0, 0, "646,690", signoff_03.rst
-   "full8, repeat of full7 from an empty build", 871a5bd, "final DEF and netlist equal to full7; sign-off running when recorded", +0.532 (full7), 0, +0.027 (full7), 0, n/a, "646,690", signoff_03.rst
+   "full8, repeat of full7 from an empty build", 871a5bd, "GDS, full sign-off (OPEN, record passed); final DEF and netlist equal to full7", +0.532, 0, +0.027, 0, 0, "646,690", signoff_03.rst

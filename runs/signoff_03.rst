@@ -113,3 +113,13 @@ routed DEF (``8_route.def``), the final DEF and the final netlist were byte for
 byte equal to full7's (MD5 ``08df0f6a...``, ``674de24c...`` and
 ``9fa5223f...``), and the lists of cells that each of the five ECO sessions
 added were equal too. The routed DEF also equals those of full5 and full6.
+
+Its sign-off command (14 jobs, with the bench of commit ``d791759``) ended::
+
+    SIGNOFF OPEN briar_vrc (not signed off): 28 passed; open: routing; not
+    applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check passing (17 of 17), setup +0.532 ns, hold +0.027 ns,
+cell area 646,690 um2, IR drop 0.162%, DRC 0 markers and LVS 26 of 26 as in
+full7, and mutants 29 of 30 (control 19 of 20), line coverage 98.76% and
+branch coverage 97.92% from the newer bench.
