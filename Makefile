@@ -259,8 +259,11 @@ $(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv scrip
 	    --work $(BUILD)/shift_activity 2>&1 | tee $(BUILD)/logs/shift_activity.log
 
 # Static IR drop of the shift workload
+# Given SHIFT_IR_SPEF (make signoff passes sign-off's slow-corner extraction), the power rests on extracted wires; without it, on placement estimates.
+SHIFT_IR_SPEF ?=
+
 shift_ir: $(BUILD)/shift_activity.vcd $(SHIFT_IR_DB) scripts/shift_ir.tcl
-	SHIFT_IR_DB=$(SHIFT_IR_DB) SHIFT_VCD=$(BUILD)/shift_activity.vcd $(OPENROAD) scripts/shift_ir.tcl 2>&1 | tee $(BUILD)/logs/shift_ir.log
+	SHIFT_IR_DB=$(SHIFT_IR_DB) SHIFT_VCD=$(BUILD)/shift_activity.vcd SHIFT_IR_SPEF=$(SHIFT_IR_SPEF) $(OPENROAD) scripts/shift_ir.tcl 2>&1 | tee $(BUILD)/logs/shift_ir.log
 
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
@@ -275,9 +278,10 @@ mutants:
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) gds
-	$(MAKE) four_state check chains hold_area route_layers shift_sim shift_ir
+	$(MAKE) four_state check chains hold_area route_layers shift_sim
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
+	$(MAKE) shift_ir SHIFT_IR_SPEF=build/signoff/briar_vrc/parasitics/slow_1p08V_125C.spef
 	$(MAKE) final_clock_report handoff SIGNOFF_OUT=build/signoff/briar_vrc
 	@echo "make signoff: the project's scripts passed; the sign-off verdict follows"
 	@tail -n 1 build/signoff/briar_vrc.log

@@ -10,7 +10,7 @@ proc input {name default} {
 
 set database [input SHIFT_IR_DB build/briar_vrc/final.odb]
 set activity [input SHIFT_VCD build/briar_vrc/shift_activity.vcd]
-set spef [input SHIFT_IR_SPEF [file rootname $database].spef]
+set spef [input SHIFT_IR_SPEF ""]
 set reports [input SHIFT_IR_REPORTS build/briar_vrc/shift_ir]
 set supply_volts 1.08
 set scale 1.25
@@ -29,7 +29,11 @@ foreach name {SLOW_LIB_FILES PLATFORM_DIR} {
     }
 }
 set wire_rc_file $::env(PLATFORM_DIR)/setRC.tcl
-foreach file [concat $::env(SLOW_LIB_FILES) [list $database $activity $wire_rc_file constraints/shift.sdc]] {
+set inputs [concat $::env(SLOW_LIB_FILES) [list $database $activity $wire_rc_file constraints/shift.sdc]]
+if {$spef ne ""} {
+    lappend inputs $spef
+}
+foreach file $inputs {
     if {![file exists $file]} {
         fail "missing $file"
     }
@@ -64,10 +68,20 @@ if {$floating > 0} {
 }
 
 # Load parasitics
-# Only the wire values of the platform are used for estimates, because its per-layer values would also replace the technology's sheet and via resistances in the grid analysis.
-if {[file exists $spef]} {
+# Without extracted parasitics only the wire values of the platform are used for estimates, because its per-layer values would also replace the technology's sheet and via resistances in the grid analysis.
+if {$spef ne ""} {
     read_spef $spef
     puts "shift ir: parasitics extracted, from $spef"
+
+    # Require parasitics on every driver
+    with_output_to_variable annotation { report_parasitic_annotation }
+    puts -nonewline $annotation
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        fail "unparsed parasitic annotation report"
+    }
+    if {$unannotated > 0} {
+        fail "$unannotated drivers have no parasitics in $spef"
+    }
 } else {
     set in [open $wire_rc_file r]
     set wire_rc_lines [lsearch -all -inline -glob [split [read $in] "\n"] "set_wire_rc *"]
@@ -79,7 +93,7 @@ if {[file exists $spef]} {
         eval $line
     }
     estimate_parasitics -placement
-    puts "shift ir: parasitics estimated from placement, no $spef"
+    puts "shift ir: parasitics estimated from placement, so the figures below are estimates"
 }
 
 # Read the shift activity
