@@ -24,7 +24,7 @@ ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_SCRIPTS := $(call stamp,flow/load.tcl constraints/func.sdc)
 
-.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants four_state early ci clean
+.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants formal four_state early ci clean
 
 all: report picture
 
@@ -269,6 +269,10 @@ shift_ir: $(BUILD)/shift_activity.vcd $(SHIFT_IR_DB) scripts/shift_ir.tcl
 early: $(BUILD)/4_place.odb
 	signoff run signoff/briar_vrc.toml --early $(BUILD)/4_place.odb -j $(NUM_CORES)
 
+# Equivalence proof of the reset acknowledge mutant
+formal:
+	formal/run.sh
+
 # Bench with its mutants
 mutants:
 	signoff run signoff/briar_vrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/briar_vrc.function -j $(NUM_CORES)
@@ -311,7 +315,7 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	ls -l $(HANDOFF) $(HANDOFF)/*/
 
 # Continuous integration
-ci: mutants four_state route_layers_cases check early
+ci: mutants formal four_state route_layers_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)
