@@ -17,7 +17,7 @@ free and every output compared in every cycle. The acknowledge is modelled
 after ``edge_port``: it is up while rst_n is low, it must be up at the
 synchronizer no later than six core cycles after ``input_path_reset`` rises,
 it may fall at any time after, and in test mode it equals ``~rst_n``. The
-real path is a reset synchronizer's asynchronous clear and two gates, well
+real path is a reset synchronizer's asynchronous clear and four gates, well
 under one core cycle, so six cycles is an assumption with a wide margin and
 not something the proof shows.
 
