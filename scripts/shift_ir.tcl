@@ -73,14 +73,56 @@ if {$spef ne ""} {
     read_spef $spef
     puts "shift ir: parasitics extracted, from $spef"
 
-    # Require parasitics on every driver
-    with_output_to_variable annotation { report_parasitic_annotation }
-    puts -nonewline $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    # Require parasitics on every routed driver
+    # Only two kinds of driver may lack them: one with no load (a tree builder's dummy load, an unused SRAM output) and a bond-pad net, which joins a port, its bond pad and its I/O pad's pad pin with no wire inside the chip.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> unannotated unannotated_list partial partial_list]} {
         fail "unparsed parasitic annotation report"
     }
-    if {$unannotated > 0} {
-        fail "$unannotated drivers have no parasitics in $spef"
+    set block [ord::get_db_block]
+    set no_load 0
+    set bond_pad 0
+    foreach name [split [string trim $unannotated_list] "\n"] {
+        set name [string trim $name]
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                fail "unannotated driver $name is neither a port nor a pin"
+            }
+            set net [$iterm getNet]
+        }
+        set loads 0
+        set pad_pins 1
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+                set master [[[$other getInst] getMaster] getName]
+                if {!([string match sg13g2_IOPad* $master] || [string match bondpad_* $master]) || [[$other getMTerm] getName] ne "pad"} {
+                    set pad_pins 0
+                }
+            }
+            foreach other [$net getBTerms] {
+                if {[$other getIoType] eq "OUTPUT"} {
+                    incr loads
+                }
+            }
+        }
+        if {$loads == 0} {
+            incr no_load
+        } elseif {$pad_pins} {
+            incr bond_pad
+        } else {
+            fail "driver $name has loads but no parasitics in $spef"
+        }
+    }
+    puts "shift ir: $unannotated drivers without parasitics, $no_load with no load and $bond_pad on bond-pad nets"
+    if {$partial > 0} {
+        fail "$partial drivers are only partly annotated in $spef: [join [string trim $partial_list] { }]"
     }
 } else {
     set in [open $wire_rc_file r]
