@@ -96,8 +96,19 @@ lappend trunk_nets {*}[build_trunk u_pad_edge_clk edge_clock $root_x $root_y]
 lappend trunk_nets {*}[build_trunk u_pad_spi_sclk spi_clock $root_x $root_y]
 global_connect
 
-# List the trunk nets
-# The trunks keep the default width. Under a double width and spacing rule on Metal4 and Metal5 the detailed router left two trunk nets open while rerouting an ECO session (DRT-0206 in run full10), so they follow the planned layers only.
+# Give the trunks a double width and spacing rule
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach layer_name {Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
 puts "cts: trunk nets [join [lmap net $trunk_nets {$net getName}] {, }]"
 
 # Move the group gates and test clock muxes to the root

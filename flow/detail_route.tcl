@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Route on Metal2 to Metal5
 # Metal1 is still reached for pin access.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_args [list -output_drc build/briar_vrc/logs/8_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -39,8 +39,8 @@ detailed_placement
 puts "global route: split $split clock buffers over the fanout limit"
 
 # Limit signal layers
-# TopMetal1 and TopMetal2 carry only the core grid. The clock nets between buffers, the trunks among them, are held to Metal4 and Metal5; the router still reaches the leaf nets' register pins on the lower layers.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# TopMetal1 and TopMetal2 carry only the core grid.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve capacity by layer
 # Most Metal2 tracks are held back for pin access, because a crowded Metal2 slows detailed routing far more than a longer route on Metal3.

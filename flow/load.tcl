@@ -172,7 +172,7 @@ proc reroute_repairs {label drc_report} {
     detailed_placement
     check_placement
     global_connect
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     global_route -end_incremental
     set route_args [list -output_drc $drc_report -verbose 1]
     detailed_route {*}$route_args
