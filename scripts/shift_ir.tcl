@@ -79,7 +79,6 @@ if {$spef ne ""} {
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> unannotated unannotated_list partial partial_list]} {
         fail "unparsed parasitic annotation report"
     }
-    set block [ord::get_db_block]
     set no_load 0
     set bond_pad 0
     foreach name [split [string trim $unannotated_list] "\n"] {
