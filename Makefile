@@ -24,7 +24,7 @@ ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_SCRIPTS := $(call stamp,flow/load.tcl constraints/func.sdc)
 
-.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants formal four_state early ci clean
+.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants formal variant_probe four_state early ci clean
 
 all: report picture
 
@@ -254,7 +254,7 @@ shift_sim: $(SHIFT_DB) scan/chains.txt
 SHIFT_IR_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/8_route.odb)
 SHIFT_CYCLES ?= 4000
 
-$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv scripts/shift_sim.sh
+$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv tb/kit_cells.sv scripts/shift_sim.sh
 	scripts/shift_sim.sh --db $(SHIFT_IR_DB) --chains scan/chains.txt --random $(SHIFT_CYCLES) --vcd $@ \
 	    --work $(BUILD)/shift_activity 2>&1 | tee $(BUILD)/logs/shift_activity.log
 
@@ -272,6 +272,11 @@ early: $(BUILD)/4_place.odb
 # Equivalence proof of the reset acknowledge mutant
 formal:
 	formal/run.sh
+
+# Port comparison of the RTL with mutant 90, and with a control change that must show at the dose port
+variant_probe:
+	python3 scripts/variant_probe.py mutant90 --jobs $(NUM_CORES)
+	python3 scripts/variant_probe.py line_index_step --jobs $(NUM_CORES)
 
 # Bench with its mutants
 mutants:
@@ -315,7 +320,7 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	ls -l $(HANDOFF) $(HANDOFF)/*/
 
 # Continuous integration
-ci: mutants formal four_state route_layers_cases check early
+ci: mutants formal variant_probe four_state route_layers_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)

@@ -47,7 +47,7 @@ models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-for file in "$liberty" "$pads" "${models[@]}" "$database" "$chains" tb/shift_tb.sv; do
+for file in "$liberty" "$pads" "${models[@]}" "$database" "$chains" tb/shift_tb.sv tb/kit_cells.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
@@ -120,7 +120,7 @@ rm -rf "$work/obj"
 if ! verilator --binary --timing --trace -j 4 -O2 \
     --top-module shift_tb --Mdir "$work/obj" -o shift_tb \
     -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    tb/shift_tb.sv "$work/netlist.v" "$work/cells.v" "$work/pads.v" "${models[@]}" \
+    tb/shift_tb.sv tb/kit_cells.sv "$work/netlist.v" "$work/cells.v" "$work/pads.v" "${models[@]}" \
     > "$work/compile.log" 2>&1; then
   grep -m 20 "%Error" "$work/compile.log" || tail -n 20 "$work/compile.log"
   fail "verilator failed, see $work/compile.log"
