@@ -519,7 +519,12 @@ after synthesis.
    =====  ============================================================================
 
 In test mode the synchronizers and reset sequencers are bypassed and every
-asynchronous reset follows rst_n directly. The stagger counter is 0 after
+asynchronous reset follows rst_n directly. The sequencer's own state still
+advances on its group clock: a reset bit of CONTROL set in test mode holds it
+in its hold state, with edge acceptance off and the dose port stopped, until
+test_mode falls, because the input path reset is held off in test mode and
+its acknowledge never comes. Scan test loads that state like any other and
+does not depend on it. The stagger counter is 0 after
 rst_n, so group ``k`` shifts on the clk_core rising edges numbered
 ``k + 1``, ``k + 5``, ``k + 9`` and so on, counting the first rising edge
 after rst_n rises as edge 1. With about 5,000 scan flops (estimate) a chain
