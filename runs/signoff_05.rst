@@ -69,3 +69,15 @@ gate-level shift simulation with random scan data covered 125,977 of 128,143
 pins (98.3%). The extracted figure replaces the placement estimate of full7
 (0.143% VDD and 0.119% VSS at 1.25 times 28.8 mW): the extracted wires add
 1.4 mW of shift power and about 0.02 points of drop on each rail.
+
+Record
+------
+
+``runs/signoff.csv`` held run full5's figures until this run. The sign-off
+command was run again on full12's build, ``signoff run
+signoff/briar_vrc.toml --record -j 14`` (with its own output folder), and
+wrote full12's figures to ``runs/signoff.csv``: cell area 646,690 um2 (was
+646,761), setup slack +0.532 ns (was +0.533), hold slack +0.027 ns, power
+24.88 mW (was 24.89), wire length 2,076,196 um (was 2,077,590). That run
+ended ``SIGNOFF OPEN briar_vrc (not signed off): 27 passed; open: routing``,
+with the record check not applicable while it writes the record.
