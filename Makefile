@@ -254,7 +254,7 @@ shift_sim: $(SHIFT_DB) scan/chains.txt
 SHIFT_IR_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/8_route.odb)
 SHIFT_CYCLES ?= 4000
 
-$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv tb/kit_cells.sv scripts/shift_sim.sh
+$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv tb/kit_cells.sv scripts/shift_sim.sh scripts/kit_models.sh
 	scripts/shift_sim.sh --db $(SHIFT_IR_DB) --chains scan/chains.txt --random $(SHIFT_CYCLES) --vcd $@ \
 	    --work $(BUILD)/shift_activity 2>&1 | tee $(BUILD)/logs/shift_activity.log
 

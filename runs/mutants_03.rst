@@ -12,8 +12,9 @@ exactly the mutant's change (the copy stops if the RTL text no longer matches),
 runs the twelve bench runs of ``design.json`` on both with the same seed and
 the same x-initialization, and compares every change of the chip's output pins
 (``tb/port_trace.sv``, bound into the bench) in three groups: the dose port,
-spi_miso and edge_ready. The kit's SRAM and pad models are used, cell models
-come from the typical Liberty, and the clock gates from ``tb/kit_cells.sv``.
+spi_miso and edge_ready. The kit's SRAM and pad models and cell models from the
+typical Liberty come from ``scripts/kit_models.sh``, which the shift
+simulation also uses, and the clock gates from ``tb/kit_cells.sv``.
 
 ================ ================================ =======================================
 group            mutant 90                         control (line index step of two)

@@ -22,7 +22,7 @@ TopMetal1 and TopMetal2. The row stays in ``signoff/pending`` as a tool row;
 every signal wire and via on Metal1 to Metal5, 68 port pin shapes on
 TopMetal2).
 
-Every figure of the sign-off report equals run full7's:
+Every figure that ``runs/signoff_03.rst`` records for run full7 came out the same:
 
 ====================================== ==========================================
 figure                                 full12

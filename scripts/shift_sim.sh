@@ -33,21 +33,7 @@ done
 for tool in openroad yosys verilator; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
-liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-pads=$kit/sg13g2_io/verilog/sg13g2_io.v
-models=(
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-)
-for file in "$liberty" "$pads" "${models[@]}" "$database" "$chains" tb/shift_tb.sv tb/kit_cells.sv; do
+for file in "$database" "$chains" tb/shift_tb.sv tb/kit_cells.sv scripts/kit_models.sh; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
@@ -99,20 +85,9 @@ awk -v list="$work/renamed.txt" '
 mv "$work/netlist_renamed.v" "$work/netlist.v"
 echo "renamed $(wc -l < "$work/renamed.txt") instances that share a net's name"
 
-# Build cell models from Liberty
-echo "building cell models from $(basename "$liberty")"
-yosys -q -l "$work/cells.log" \
-  -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
-  || fail "yosys could not read $liberty, see $work/cells.log"
-
-# Give the pads their directions
-# The kit's pad models declare the pad terminal inout, which Verilator takes as a second driver of the netlist's input ports, so a copy declares it input on input pads and output on output pads.
-awk '
-  /^module / { cell = $2 }
-  cell == "sg13g2_IOPadIn" && $1 == "inout" && $2 == "pad;" { $1 = "input" }
-  cell ~ /^sg13g2_IOPadOut/ && $1 == "inout" && $2 == "pad;" { $1 = "output" }
-  { print }' "$pads" > "$work/pads.v"
-[ "$(grep -c "input pad;" "$work/pads.v")" = 1 ] || fail "no input pad model in $pads"
+# Build the kit models
+scripts/kit_models.sh "$work" > "$work/kit_models.log" 2>&1 || { cat "$work/kit_models.log"; fail "no kit models"; }
+mapfile -t models < "$work/models.txt"
 
 # Compile
 echo "compiling with verilator"
@@ -120,7 +95,7 @@ rm -rf "$work/obj"
 if ! verilator --binary --timing --trace -j 4 -O2 \
     --top-module shift_tb --Mdir "$work/obj" -o shift_tb \
     -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    tb/shift_tb.sv tb/kit_cells.sv "$work/netlist.v" "$work/cells.v" "$work/pads.v" "${models[@]}" \
+    tb/shift_tb.sv tb/kit_cells.sv "$work/netlist.v" "${models[@]}" \
     > "$work/compile.log" 2>&1; then
   grep -m 20 "%Error" "$work/compile.log" || tail -n 20 "$work/compile.log"
   fail "verilator failed, see $work/compile.log"

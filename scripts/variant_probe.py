@@ -17,7 +17,6 @@ the probe.
 
 import argparse
 import json
-import os
 import pathlib
 import shutil
 import subprocess
@@ -47,16 +46,6 @@ GROUPS = {
     "spi_miso": (5,),
     "edge_ready": (0,),
 }
-
-SRAM_MODELS = [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_512x16_c2_bm_bist.v",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
-
 
 def fail(message):
     print(f"variant_probe: {message}")
@@ -89,47 +78,14 @@ def apply_variant(source_dir, target_dir, name):
 
 
 def kit_models(work):
-    pdk = os.environ.get("PDK_ROOT")
-    flow = os.environ.get("FLOW_HOME")
-    if not pdk:
-        fail("PDK_ROOT is not set")
-    if not flow:
-        fail("FLOW_HOME is not set")
-    kit = pathlib.Path(pdk) / "ihp-sg13g2" / "libs.ref"
-    liberty = pathlib.Path(flow) / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-    pads = kit / "sg13g2_io" / "verilog" / "sg13g2_io.v"
-    srams = [kit / "sg13g2_sram" / "verilog" / name for name in SRAM_MODELS]
-    for path in [liberty, pads] + srams:
-        if not path.is_file():
-            fail(f"missing {path}")
-
-    # Cell models from Liberty
-    cells = work / "cells.v"
-    if run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
-           work / "cells.log") != 0 or not cells.is_file():
-        fail(f"yosys could not read {liberty}, see {work / 'cells.log'}")
-
-    # The kit's pad models declare the pad terminal inout, which Verilator takes as a second driver, so a copy
-    # declares it input on input pads and output on output pads.
-    lines = []
-    cell = None
-    changed = 0
-    for line in pads.read_text().splitlines():
-        words = line.split()
-        if words[:1] == ["module"]:
-            cell = words[1].split("(")[0]
-        if words[:2] == ["inout", "pad;"]:
-            if cell == "sg13g2_IOPadIn":
-                line = line.replace("inout", "input", 1)
-                changed += 1
-            elif cell and cell.startswith("sg13g2_IOPadOut"):
-                line = line.replace("inout", "output", 1)
-                changed += 1
-        lines.append(line)
-    if changed == 0:
-        fail(f"no pad terminal found in {pads}")
-    (work / "pads.v").write_text("\n".join(lines) + "\n")
-    return [cells, work / "pads.v"] + srams
+    log = work / "kit_models.log"
+    if run([str(ROOT / "scripts" / "kit_models.sh"), str(work)], log) != 0:
+        print(log.read_text(errors="replace"), end="")
+        fail("no kit models")
+    models = [pathlib.Path(line) for line in (work / "models.txt").read_text().splitlines() if line]
+    if not models:
+        fail(f"{work / 'models.txt'} lists no models")
+    return models
 
 
 def build(side_dir, models, jobs):
