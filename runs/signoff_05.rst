@@ -81,3 +81,21 @@ wrote full12's figures to ``runs/signoff.csv``: cell area 646,690 um2 (was
 24.88 mW (was 24.89), wire length 2,076,196 um (was 2,077,590). That run
 ended ``SIGNOFF OPEN briar_vrc (not signed off): 27 passed; open: routing``,
 with the record check not applicable while it writes the record.
+
+Routing check rerun
+-------------------
+
+The routing layer check was run once more on full12's build, alone,
+``signoff run signoff/briar_vrc.toml --only routing -j 4`` with its own
+output folder, at signoff 1.6d. It gave the same items as the full run: no
+router marker, no open, no short, nothing above TopMetal2, and::
+
+    fail top_layer: 47 nets above Metal5: clk_core on TopMetal2 at 424.000 105.000 um,
+    dose_clk on TopMetal2 at 2039.000 1112.000 um, ... and 42 more
+
+The routing figures again give 0 um of signal wire on TopMetal1 and
+TopMetal2, so the 47 items are the bond pads' pins, and the tool row stays.
+The check's help says that ports count for ``top_layer``. With the ports on
+bond pads, as a padded die needs, the limit's ``top_layer = "Metal5"`` cannot
+be met as the check applies it, while the specification's rule that signals
+route on Metal1 to Metal5 holds.
