@@ -61,4 +61,8 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# Connect the repair buffers' supplies
+global_connect
+check_supply_pins "detail place"
+
 save_stage 4_place.odb

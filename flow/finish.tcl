@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 load_stage 8_eco_capture.odb
+check_supply_pins finish
 
 # Write the netlist and the DEF for streaming
 write_verilog build/briar_vrc/final.v

@@ -22,6 +22,23 @@ proc save_stage {database} {
     puts "wrote build/briar_vrc/$database"
 }
 
+# Stop on a supply pin without a net
+# pdngen and the repairers only warn about such pins (PDN-0189), and the stage would otherwise save a database with an unpowered cell or memory.
+proc check_supply_pins {label} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                lappend unconnected "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unconnected] > 0} {
+        error "$label: [llength $unconnected] supply pins have no net, among them [lrange $unconnected 0 4]"
+    }
+    puts "$label: every supply pin has a net"
+}
+
 # Repair hold and list the cells it adds
 # The hold-area check reads these lists, so every stage that repairs hold writes the cells that its repair inserted.
 proc repair_hold_listed {list_file header label} {

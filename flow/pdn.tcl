@@ -14,6 +14,7 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
+check_supply_pins pdn
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid on the two top metals
