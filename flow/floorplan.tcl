@@ -224,11 +224,39 @@ if {[dict size $memories] != 7} {
     error "floorplan: expected 7 macros, found [dict size $memories]"
 }
 
-# Place a macro on the row grid
+# Place a macro on the row grid, inside the core
+# place_macro moves a macro by up to one track to align its pins, which pushed u_ael_b, flush with the east edge, 0.1 um past the core. A macro that ends up outside is moved in by whole sites and rows, which keeps both its pins on their tracks and its origin on the row grid.
 proc place_memory {inst x y orientation} {
     set x [expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-6) * $::site_width}]
     set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus PLACED
+
+    # Pull it back inside the core
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set site [expr {round($::site_width * $dbu)}]
+    set row [expr {round($::row_height * $dbu)}]
+    set box [$inst getBBox]
+    set shift_x 0
+    set shift_y 0
+    if {[$box xMax] > round($::core_right * $dbu)} {
+        set shift_x [expr {-$site * int(ceil(double([$box xMax] - round($::core_right * $dbu)) / $site))}]
+    }
+    if {[$box yMax] > round($::core_top * $dbu)} {
+        set shift_y [expr {-$row * int(ceil(double([$box yMax] - round($::core_top * $dbu)) / $row))}]
+    }
+    if {$shift_x != 0 || $shift_y != 0} {
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation [expr {$origin_x + $shift_x}] [expr {$origin_y + $shift_y}]
+        puts [format "floorplan: moved %s by %.2f um in x and %.2f um in y to keep it inside the core" [$inst getName] [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
+    }
+
+    # Check the result
+    set box [$inst getBBox]
+    if {[$box xMin] < round($::core_left * $dbu) || [$box yMin] < round($::core_bottom * $dbu)
+        || [$box xMax] > round($::core_right * $dbu) || [$box yMax] > round($::core_top * $dbu)} {
+        error "floorplan: [$inst getName] lies outside the core"
+    }
     $inst setPlacementStatus FIRM
 }
 

@@ -68,6 +68,28 @@ def check_macros(facts):
         report(f"{wrapper} orientation", macro["orientation"] == wanted, f"{macro['orientation']} (planned {wanted}, never rotated)")
         report(f"{wrapper} halo", macro["cells_in_halo"] == 0, f"{macro['cells_in_halo']} cells within {HALO_UM:.0f} um")
         report(f"{wrapper} placement", macro["status"] in ("FIRM", "LOCKED", "COVER"), macro["status"])
+    check_macro_clearance(facts, found)
+
+
+def check_macro_clearance(facts, found):
+    core_x0, core_y0, core_x1, core_y1 = facts["core"]
+    for wrapper, macro in sorted(found.items()):
+        x0, y0, x1, y1 = macro["box"]
+        inside = core_x0 <= x0 and core_y0 <= y0 and x1 <= core_x1 and y1 <= core_y1
+        report(f"{wrapper} inside the core", inside, f"box {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}")
+
+        # Measure the gap to the nearest other memory
+        nearest = None
+        for other_wrapper, other in found.items():
+            if other_wrapper == wrapper:
+                continue
+            ox0, oy0, ox1, oy1 = other["box"]
+            gap = max(ox0 - x1, x0 - ox1, oy0 - y1, y0 - oy1)
+            if nearest is None or gap < nearest[0]:
+                nearest = (gap, other_wrapper)
+        if nearest:
+            report(f"{wrapper} clear of other memories", nearest[0] >= HALO_UM,
+                   f"{nearest[0]:.2f} um to {nearest[1]} (at least the {HALO_UM:.0f} um halo)")
 
 
 def check_sides(facts):
