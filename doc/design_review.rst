@@ -85,7 +85,9 @@ A later change to the architecture gets the same review before it is built.
      - high
      - The core is about 1.46 mm by 1.90 mm at 52% utilization, and its
        final outline follows the synthesized area.
-     - first floorplan run, CI floorplan check (scripts/check_targets.py)
+     - first floorplan run, CI floorplan check (scripts/check_targets.py),
+       which also holds every memory inside the core and clear of the
+       others' halos (runs/flow_checks_01.rst)
    * - R7
      - Clock insertion budget ignores the distance to the far corner
      - The northeast registers lie about 3.5 mm from the southwest clock pad.

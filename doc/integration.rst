@@ -10,6 +10,15 @@ the Briar-VRC interface document. These notes cover what you need around
 them: supplies, bring-up, board timing, scan test, the hand-off views and
 the known limitations.
 
+Die
+===
+
+The die is 2,144 um wide and 2,640 um tall, seal ring included. Each of the
+68 pads, 80 um wide, has a 70 um by 70 um bond pad on TopMetal2 outside
+it, in the order of the Floorplan section of the specification. The
+abstract LEF among the hand-off views gives every bond pad's position, with
+the supply pads as ports of VDD, VSS, IOVDD and IOVSS.
+
 Supplies
 ========
 

@@ -668,10 +668,32 @@ sized for 52% utilization.
    1.92 x 2.36 mm     die
    =================  ==============================================================
 
+The floorplan stage applies the same rule to the synthesized netlist. Its
+cells come to 463,739 um2, and 531,409 um2 once the 4,662 flops have their
+scan twins, so with the 15% allowance the core is sized for 611,120 um2 of
+cells and 741,612 um2 of macros. The core's width is the larger of the area
+rule and the north row's 1,338 um.
+
+.. table:: Built outline
+
+   =====================  ===================================================
+   item                   size
+   =====================  ===================================================
+   core                   1,383.36 x 1,874.88 um (2.594 mm2), 52.2% planned
+   die                    2,144 x 2,640 um (5.660 mm2)
+   band outside the core  about 380 um a side: 140 um of bond pads and seal
+                          ring, 180 um of pads and 60 um to the core
+   =====================  ===================================================
+
+The die is taller than the estimate because the bond pads and the seal ring
+take a band of 140 um outside the pad ring.
+
 Macros are never rotated. Each sits flush with a core edge or faces a shared
 channel, with a halo of at least 20 um. The north row holds u_seg_lo,
 u_ael_a and u_ael_b with two gaps of 40 um, 1,338 um in all, which fits the
-1,460 um core with its halos.
+1,383 um core with its halos. Macro origins are snapped to the site grid and
+their pins to the routing tracks, so a built gap can be up to two sites
+narrower than asked (39.2 um between u_ael_a and u_ael_b).
 
 .. table:: Macro placement
 
