@@ -110,7 +110,8 @@ line 65,535.
    2    input_in_reset     the input path is held in reset or has not yet been released
    3    line_active        a line is being walked or filled
    4    free_list_empty    the segment store has no free slot
-   5    waiting_for_fence  intersect is idle because no fence covers line cur
+   5    waiting_for_fence  intersect is idle because no fence covers line cur, and the
+                           initialization pass has ended
    ===  =================  ============================================================
 
 The ERROR bits are set by the events given in the sections Ingest rules and

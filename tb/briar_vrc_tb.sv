@@ -1236,7 +1236,7 @@ module briar_vrc_tb;
     // Use the first frames after rst_n
     spi_write(ADDR_DOSE, 16'h00A5);
     expect_register(ADDR_DOSE, 16'h00A5, "read after the first frame");
-    expect_status_bit(STATUS_INIT_BUSY, 1'b1, "initialization pass after rst_n");
+    expect_status_bits(16'h0001 | (16'h0001 << STATUS_WAITING_FOR_FENCE), 16'h0001, "initialization pass after rst_n");
     expect_register(ADDR_ID, 16'h5652, "ID");
     expect_register(ADDR_CONTROL, 16'h0000, "CONTROL reset value");
     for (int i = 1; i < 5; i++) expect_register(writable[i], defaults[i], "reset value");
@@ -1315,7 +1315,7 @@ module briar_vrc_tb;
     // Set core_reset again during the initialization pass
     spi_write(ADDR_CONTROL, CONTROL_CORE_RESET);
     spi_write(ADDR_CONTROL, 16'h0000);
-    expect_status_bits(16'h0007, 16'h0001, "initialization pass after a core reset");
+    expect_status_bits(16'h0007 | (16'h0001 << STATUS_WAITING_FOR_FENCE), 16'h0001, "initialization pass after a core reset");
     spi_write(ADDR_CONTROL, CONTROL_CORE_RESET);
     expect_status_bits(16'h0003, 16'h0002, "core reset set again during the initialization pass");
     if (ready_sample) fail("edge_ready high after a core reset restarted the sequence");
