@@ -110,25 +110,25 @@ $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef: $(BUILD)/8_eco.odb
 .PHONY: eco
 eco: $(BUILD)/8_eco_capture.odb
 
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call PARASITICS,8_route)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call PARASITICS,8_route)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_route) ECO_INPUT=8_route ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
-$(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2.log
 
 $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef: $(BUILD)/8_eco2.odb
 	$(call extract_stage,8_eco2)
 
-$(BUILD)/8_eco_func.odb: $(BUILD)/8_eco2.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/func.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_func.odb: $(BUILD)/8_eco2.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/func.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=func ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco_func $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_func.log
 
-$(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/shift.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/shift.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=shift ECO_INPUT=8_eco_func ECO_OUTPUT=8_eco_shift $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_shift.log
 
-$(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl constraints/capture.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/capture.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=capture ECO_INPUT=8_eco_shift ECO_OUTPUT=8_eco_capture $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_capture.log
 
-$(BUILD)/final.odb: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/final.odb: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb

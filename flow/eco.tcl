@@ -1,6 +1,7 @@
 # Briar-VRC routed-database ECO
 
 source flow/load.tcl
+source flow/route_opens.tcl
 set input_stage $::env(ECO_INPUT)
 set output_stage $::env(ECO_OUTPUT)
 set label [string map {8_ ""} $output_stage]
@@ -25,6 +26,9 @@ report_tns
 # Open the routing for incremental changes
 remove_fillers
 global_route -start_incremental
+
+# Clear the nets that the input left open
+clear_open_nets [list_open_nets $input_stage.odb $label]
 
 # List the pins within 10% of their slew or load limit on extracted wires
 # Rerouting the repaired nets changes their neighbours' coupling, so pins just inside a limit are buffered too; without that margin the second round left two pins 1% and 2% over. The pads' own limits lie below the board load and are judged by their delay tables, so pad pins are left out.

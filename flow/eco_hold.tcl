@@ -1,6 +1,7 @@
 # Briar-VRC routed-database hold repair at the fast corner
 
 source flow/load.tcl
+source flow/route_opens.tcl
 set mode $::env(ECO_MODE)
 set input_stage $::env(ECO_INPUT)
 set output_stage $::env(ECO_OUTPUT)
@@ -41,10 +42,11 @@ foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
 
-# Keep the database when every endpoint already meets hold
+# Keep the database when every endpoint already meets hold and no net is open
 # A reroute costs several minutes even when nothing changed. The cells of earlier sessions carry pin loads only, which leaves their paths' hold on the safe side.
 set hold_margin 0.05
-if {[sta::worst_slack -min] >= 0.0} {
+set open_nets [list_open_nets $input_stage.odb $label]
+if {[sta::worst_slack -min] >= 0.0 && [llength $open_nets] == 0} {
     write_hold_list $block $before_hold $mode $label
     save_stage $output_stage.odb
     exit
@@ -53,6 +55,7 @@ if {[sta::worst_slack -min] >= 0.0} {
 # Open the routing for incremental changes
 remove_fillers
 global_route -start_incremental
+clear_open_nets $open_nets
 
 # Delay the dose outputs in func
 if {$mode eq "func"} {
