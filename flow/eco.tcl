@@ -106,22 +106,42 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
         dict lappend clock_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     }
 }
+# Sinks share a buffer only within 50 um of the group's first sink: in run full13 one buffer at the centre of three sinks on both sides of u_seg_hi drove the far one through 330 um of wire, at 232 ps.
+set cluster_reach [expr {round(50.0 * $dbu)}]
 set clock_index 0
 foreach net_name [lsort [dict keys $clock_sinks]] {
-    set pins [sort_pins_by_name [dict get $clock_sinks $net_name]]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
+    set groups {}
+    foreach pin [sort_pins_by_name [dict get $clock_sinks $net_name]] {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] first_x first_y members
+            if {abs($x - $first_x) + abs($y - $first_y) <= $cluster_reach} {
+                lset groups $index [list $first_x $first_y [concat $members [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
+        }
     }
-    set count [llength $pins]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
-        -buffer_name ${label}_clock_buffer$clock_index -net_name ${label}_clock_net$clock_index
-    puts "eco: clock buffer $clock_index for $count sinks of $net_name"
-    incr clock_index
+    foreach group $groups {
+        set pins [lindex $group 2]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+            -buffer_name ${label}_clock_buffer$clock_index -net_name ${label}_clock_net$clock_index
+        puts "eco: clock buffer $clock_index for $count sinks of $net_name"
+        incr clock_index
+    }
 }
 
 # Repair timing on extracted wires

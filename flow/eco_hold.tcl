@@ -62,9 +62,42 @@ if {$mode eq "func"} {
     delay_output_hold [get_ports {dose_data[*] dose_line_start dose_valid}] $hold_margin $label 0
 }
 
+# Delay the endpoints under the margin on extracted wires
+# repair_timing replaces the extracted parasitics of each net it touches by its placement estimate. In run full13 that estimate of a pad's seven-load net, 45% above the extraction, alone made a scan input meet hold, and sign-off found it 1.7 ps short. So while every wire is still extracted, each endpoint under the margin gets a delay cell of its own ahead of its pin, where its fast-corner setup slack leaves room, and repair_timing takes the rest. The endpoints are listed first, because an insertion invalidates the path objects.
+set short_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend short_endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set tag [regsub -all {[^A-Za-z0-9]+} $label _]
+set delay_index 0
+foreach entry [lsort -index 0 $short_endpoints] {
+    lassign $entry pin_name slack
+    if {[llength [get_ports -quiet $pin_name]] > 0} {
+        puts [format "%s: output %s at %.3f ns is left to the output delay cells" $label $pin_name $slack]
+        continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property [find_timing_paths -path_delay max -to $pin] slack] < 2.0} {
+        puts [format "%s: %s at %.3f ns is left to repair_timing, for want of setup slack" $label $pin_name $slack]
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    while {[$block findInst ${tag}_hold_delay$delay_index] ne "NULL"} {
+        incr delay_index
+    }
+    set name ${tag}_hold_delay$delay_index
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts [format "%s: delay cell %s ahead of %s, hold slack %.3f ns on extracted wires" $label $name $pin_name $slack]
+    incr delay_index
+}
+puts [format "%s: hold wns %.3f ns after the delay cells" $label [sta::worst_slack -min]]
+
 # Repair the remaining hold
 repair_timing -hold -hold_margin $hold_margin
 puts [format "%s: hold wns %.3f ns after repair" $label [sta::worst_slack -min]]
+
 write_hold_list $block $before_hold $mode $label
 
 # Reroute what changed
