@@ -134,8 +134,8 @@ $(BUILD)/final.odb: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl flow
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # Stream with seal ring and fill
-# The kit's seal ring PCell needs its own technology and macro path.
-$(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,flow/gds.py)
+# The kit's seal ring PCell needs its own technology and macro path. The GDS depends on the database as well, because final.def has no recipe of its own, so make keeps the date it read before the final stage rewrote it, and a resumed run kept a stale GDS.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(call stamp,flow/gds.py)
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd tech_file=$(KLAYOUT_TECH_FILE) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd "gds_files=$(GDS_FILES)" \

@@ -102,3 +102,28 @@ Setup in func mode is met at +0.048 ns. Its worst path runs from
 fanout buffers, each driving 60 to 210 fF; the record check fails on it
 because full12 recorded +0.532 ns. That path was not examined further in
 this run. The misses stand in ``signoff/pending`` with these figures.
+
+Run full14
+----------
+
+Run full14 resumed full13's build at commit ``b41efaa`` from the first ECO
+session. The ECO changes did what they were meant to: the clocks check
+passed (no clock pin over 150 ps at the typical corner), and the shift hold
+session put a delay cell ahead of chain 7's scan input. Three new faults
+showed, and the run is not a sign-off run:
+
+* The delay cell made the func-mode path from ``edge_data[7]`` to the same
+  SCD pin miss setup at the slow corner by 0.490 ns. The shift session
+  judged setup in shift mode only. The cell needs a check of the other
+  modes' setup, or a place after the branch to the functional loads.
+* The GDS was not streamed again. ``final.def`` had no recipe of its own, so
+  make kept its date from before the final stage rewrote it, and the
+  full13 GDS stayed. Sign-off's LVS and DRC on it failed as they should
+  (14,462 shapes of the database missing from the GDS). The Makefile now
+  makes the GDS depend on the final database too. That change has not been
+  through a run.
+* ``final_clock_report`` found a clk_core skew of 0.619 ns (limit 0.6),
+  insertion 3.266 ns.
+
+Run full13 therefore stays the run of record, with its misses in
+``signoff/pending``.
