@@ -27,3 +27,4 @@ row comes from the sign-off run with extracted parasitics.
    "full11, non-leaf clock nets on Metal4 and Metal5, default width", 2b51473, "GDS, full sign-off (FAIL: one M4Fil.h marker, stale record); flow not kept", +0.350, 0, +0.052, 0, 1, "646,561", signoff_04.rst
    "full12, repeat of the kept flow with the extracted shift IR", 35dfab2, "GDS, full sign-off (OPEN, record passed); every figure equal to full7", +0.532, 0, +0.027, 0, 0, "646,690", signoff_05.rst
    "full13, u_ael_b inside the core, supply and open-net stops", "89119c6, resumed at e381dbb", "GDS, full sign-off (FAIL: slack, clocks, record; first attempt stopped by DRT-0206 in the func hold session)", +0.048, 0, -0.0017, 0, 0, "646,930", signoff_06.rst
+   "full14, ECO clock-sink groups and extracted hold delay cells", "b41efaa, resumed from the first ECO session of full13", "GDS stale (Makefile dependency); sign-off FAIL: slack, lvs, drc, record", -0.490, n/a, n/a, 0, "stale GDS", "646,950", signoff_06.rst
