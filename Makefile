@@ -35,15 +35,14 @@ cases:
 # Synthesis in OpenROAD-flow-scripts
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(call stamp,$(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk)
+# Each stage that writes several files names them together, so that make reads all their dates after the stage has run.
+$(BUILD)/1_synth.odb $(BUILD)/1_synth.v &: $(call stamp,$(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk)
 	mkdir -p $(BUILD)/logs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/build/orfs clean_synth
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/build/orfs synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp build/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/logs/1_synth_stat.txt
-	cp $(ORFS_RESULTS)/1_synth.odb $@
-
-$(BUILD)/1_synth.v: $(BUILD)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
 
 # Floorplan and pad ring
 floorplan: $(BUILD)/2_floorplan.odb
@@ -82,10 +81,8 @@ $(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(call stamp,flow/global_route.t
 
 route: $(BUILD)/8_route.odb
 
-$(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb $(call stamp,flow/detail_route.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_route.odb $(BUILD)/8_route.def &: $(BUILD)/7_global_route.odb $(call stamp,flow/detail_route.tcl) $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
-
-$(BUILD)/8_route.def: $(BUILD)/8_route.odb
 
 # Final database and GDS
 gds: $(BUILD)/final.gds
@@ -128,14 +125,12 @@ $(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast
 $(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/capture.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=capture ECO_INPUT=8_eco_shift ECO_OUTPUT=8_eco_capture $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_capture.log
 
-$(BUILD)/final.odb: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_finish.log
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
-
 # Stream with seal ring and fill
-# The kit's seal ring PCell needs its own technology and macro path. The GDS depends on the database as well, because final.def has no recipe of its own, so make keeps the date it read before the final stage rewrote it, and a resumed run kept a stale GDS.
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(call stamp,flow/gds.py)
+# The kit's seal ring PCell needs its own technology and macro path.
+$(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,flow/gds.py)
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd tech_file=$(KLAYOUT_TECH_FILE) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd "gds_files=$(GDS_FILES)" \

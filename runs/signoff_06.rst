@@ -120,8 +120,9 @@ showed, and the run is not a sign-off run:
   make kept its date from before the final stage rewrote it, and the
   full13 GDS stayed. Sign-off's LVS and DRC on it failed as they should
   (14,462 shapes of the database missing from the GDS). The Makefile now
-  makes the GDS depend on the final database too. That change has not been
-  through a run.
+  names the files that one stage writes as one grouped target (synthesis,
+  detailed routing and the final stage), so make reads their dates after
+  the stage has run. That change has not been through a run.
 * ``final_clock_report`` found a clk_core skew of 0.619 ns (limit 0.6),
   insertion 3.266 ns.
 
