@@ -116,13 +116,13 @@ $(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C
 $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef: $(BUILD)/8_eco2.odb
 	$(call extract_stage,8_eco2)
 
-$(BUILD)/8_eco_func.odb: $(BUILD)/8_eco2.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/func.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_func.odb: $(BUILD)/8_eco2.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/setup_slack.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=func ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco_func $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_func.log
 
-$(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/shift.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_shift.odb: $(BUILD)/8_eco_func.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/setup_slack.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=shift ECO_INPUT=8_eco_func ECO_OUTPUT=8_eco_shift $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_shift.log
 
-$(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/capture.sdc) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco_capture.odb: $(BUILD)/8_eco_shift.odb $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef $(call stamp,flow/eco_hold.tcl flow/setup_slack.tcl flow/route_opens.tcl flow/list_opens.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco2) ECO_MODE=capture ECO_INPUT=8_eco_shift ECO_OUTPUT=8_eco_capture $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_eco_capture.log
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco_capture.odb $(call stamp,flow/finish.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)

@@ -63,22 +63,69 @@ if {$mode eq "func"} {
 }
 
 # Delay the endpoints under the margin on extracted wires
-# repair_timing replaces the extracted parasitics of each net it touches by its placement estimate. In run full13 that estimate of a pad's seven-load net, 45% above the extraction, alone made a scan input meet hold, and sign-off found it 1.7 ps short. So while every wire is still extracted, each endpoint under the margin gets a delay cell of its own ahead of its pin, where its fast-corner setup slack leaves room, and repair_timing takes the rest. The endpoints are listed first, because an insertion invalidates the path objects.
+# repair_timing replaces the extracted parasitics of each net it touches by its placement estimate. In run full13 that estimate of a pad's seven-load net, 45% above the extraction, alone made a scan input meet hold, and sign-off found it 1.7 ps short. So while every wire is still extracted, each endpoint under the margin gets a delay cell of its own ahead of its pin, where setup leaves room, and repair_timing takes the rest. The endpoints are listed first, because an insertion invalidates the path objects.
 set short_endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
-    lappend short_endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-set tag [regsub -all {[^A-Za-z0-9]+} $label _]
-set delay_index 0
-foreach entry [lsort -index 0 $short_endpoints] {
-    lassign $entry pin_name slack
+    set pin_name [get_full_name [get_property $path endpoint]]
     if {[llength [get_ports -quiet $pin_name]] > 0} {
-        puts [format "%s: output %s at %.3f ns is left to the output delay cells" $label $pin_name $slack]
+        puts [format "%s: output %s at %.3f ns is left to the output delay cells" $label $pin_name [get_property $path slack]]
         continue
     }
+    lappend short_endpoints [list $pin_name [get_property $path slack]]
+}
+set short_endpoints [lsort -index 0 $short_endpoints]
+
+# Judge each pin's setup in every mode at the slow corner
+# A delay cell ahead of a pin slows every path into that pin in every mode. In run full14 one ahead of a scan data pin was judged against shift setup at the fast corner alone, and cost func setup 0.49 ns at the slow corner, where the same pin also ends a functional input path. This session holds one mode at the fast corner, so a session of its own per mode reads the pins' setup slack on the slow corner's extracted wires; a pin gets a delay cell only with 2 ns to spare in each mode at the slow corner and in this session's mode at the fast corner.
+set setup_room 2.0
+set setup_slack [dict create]
+if {[llength $short_endpoints] > 0} {
+    set pin_file build/briar_vrc/logs/${output_stage}_delay_pins.txt
+    set handle [open $pin_file w]
+    foreach entry $short_endpoints {
+        puts $handle [lindex $entry 0]
+    }
+    close $handle
+    foreach slack_mode {func shift capture} {
+        set slack_file build/briar_vrc/logs/${output_stage}_setup_$slack_mode.txt
+        file delete $slack_file
+        exec env SLACK_DB=$input_stage.odb SLACK_MODE=$slack_mode SLACK_SPEF=$::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
+            SLACK_PINS=$pin_file SLACK_OUT=$slack_file \
+            openroad -no_init -exit -threads $::env(NUM_CORES) flow/setup_slack.tcl >& build/briar_vrc/logs/${output_stage}_setup_$slack_mode.log
+        set handle [open $slack_file]
+        set lines [lsearch -all -inline -not -exact [split [string trim [read $handle]] "\n"] {}]
+        close $handle
+        if {[llength $lines] != [llength $short_endpoints]} {
+            error "$label: $slack_file has [llength $lines] lines for [llength $short_endpoints] pins"
+        }
+        foreach line $lines {
+            lassign $line pin_name slack
+            if {$slack ne "unconstrained" && ![string is double -strict $slack]} {
+                error "$label: unreadable line in $slack_file: $line"
+            }
+            dict lappend setup_slack $pin_name $slack_mode $slack
+        }
+    }
+}
+
+set tag [regsub -all {[^A-Za-z0-9]+} $label _]
+set delay_index 0
+foreach entry $short_endpoints {
+    lassign $entry pin_name slack
     set pin [get_pins $pin_name]
-    if {[get_property [find_timing_paths -path_delay max -to $pin] slack] < 2.0} {
-        puts [format "%s: %s at %.3f ns is left to repair_timing, for want of setup slack" $label $pin_name $slack]
+    set fast_path [find_timing_paths -path_delay max -to $pin]
+    if {[llength $fast_path] > 0 && [get_property $fast_path slack] < $setup_room} {
+        puts [format "%s: %s at %.3f ns is left to repair_timing, for want of fast setup slack in %s" $label $pin_name $slack $mode]
+        continue
+    }
+    set tight {}
+    foreach {slack_mode slow_setup} [dict get $setup_slack $pin_name] {
+        if {$slow_setup ne "unconstrained" && $slow_setup < $setup_room} {
+            lappend tight "$slack_mode $slow_setup ns"
+        }
+    }
+    if {[llength $tight] > 0} {
+        puts [format "%s: %s at %.3f ns is left to repair_timing, for want of slow setup slack (%s)" $label $pin_name $slack [join $tight {, }]]
         continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -89,7 +136,7 @@ foreach entry [lsort -index 0 $short_endpoints] {
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
         -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
         -buffer_name $name -net_name ${name}_net
-    puts [format "%s: delay cell %s ahead of %s, hold slack %.3f ns on extracted wires" $label $name $pin_name $slack]
+    puts [format "%s: delay cell %s ahead of %s, hold slack %.3f ns on extracted wires, setup slack %s" $label $name $pin_name $slack [dict get $setup_slack $pin_name]]
     incr delay_index
 }
 puts [format "%s: hold wns %.3f ns after the delay cells" $label [sta::worst_slack -min]]
