@@ -125,7 +125,32 @@ foreach entry $short_endpoints {
         }
     }
     if {[llength $tight] > 0} {
-        puts [format "%s: %s at %.3f ns is left to repair_timing, for want of slow setup slack (%s)" $label $pin_name $slack [join $tight {, }]]
+        # Small buffers where setup is tight
+        # In run full15 repair_timing met such a pin, a scan input 8 ps short, with a sg13g2_dlygate4sd3_1 that costs 1.14 ns at the slow corner, and func setup missed by 0.205 ns there. A sg13g2_buf_1 beside the pin adds about 0.05 to 0.1 ns of hold at the fast corner, and at most 0.35 ns at the slow corner for input slews up to 1.26 ns into its neighbour's pin (the Liberty table), less the setup time that its sharper edge saves. So buffers go in one at a time until the pin meets the margin, as many as the tightest mode's slow-corner slack allows after 0.3 ns of reserve.
+        set room $setup_room
+        foreach {slack_mode slow_setup} [dict get $setup_slack $pin_name] {
+            if {$slow_setup ne "unconstrained"} {
+                set room [expr {min($room, $slow_setup)}]
+            }
+        }
+        set allowed [expr {int(floor(($room - 0.3) / 0.35))}]
+        set added 0
+        set now $slack
+        while {$added < $allowed && $now < $hold_margin} {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            while {[$block findInst ${tag}_hold_buffer$delay_index] ne "NULL"} {
+                incr delay_index
+            }
+            set name ${tag}_hold_buffer$delay_index
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+                -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr delay_index
+            incr added
+            set now [get_property [find_timing_paths -path_delay min -to $pin] slack]
+        }
+        puts [format "%s: %s at %.3f ns, slow setup slack (%s): %d of at most %d small buffers, hold slack now %.3f ns" \
+            $label $pin_name $slack [join $tight {, }] $added $allowed $now]
         continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
