@@ -213,6 +213,87 @@ if {[llength $root_buffers] > 0} {
     remove_buffers {*}$root_buffers
 }
 
+# Keep tree buffers on the side of their loads
+# An SRAM blocks Metal1 to Metal4 and its Metal5 straps run across it, so no signal crosses a memory upright, and the channel between u_seg_hi and u_seg_lo is entered only from its ends. In run full14 the tree builder put the last-level buffers of u_intersect's record registers, which lie in that channel, over u_seg_hi, and legalization moved them to its south side. Each of those leaf nets then ran about 1.3 mm round the memory, and the ECO's buffers for the slow sinks behind them set the func skew at 0.619 ns. So a buffer whose straight line to the centre of its loads crosses a memory or its halo moves to that centre when the centre lies clear of every halo, and the detour falls on the net above, which carries only buffer inputs. Passes repeat until nothing moves, since a moved buffer shifts its parent's centre.
+set halo_dbu [expr {round(20.0 * $dbu)}]
+set ::memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::memory_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+    }
+}
+proc in_memory_box {x y} {
+    foreach box $::memory_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers [list [$inst getName] $inst]
+    }
+}
+set tree_buffers [lmap entry [lsort -index 0 $tree_buffers] {lindex $entry 1}]
+set moved_buffers [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst $tree_buffers {
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        if {$loads == 0} {
+            continue
+        }
+        set load_x [expr {$sum_x / $loads}]
+        set load_y [expr {$sum_y / $loads}]
+        if {[in_memory_box $load_x $load_y]} {
+            continue
+        }
+        lassign [centre $inst] buffer_x buffer_y
+        set crosses 0
+        for {set step 0} {$step <= 64} {incr step} {
+            set x [expr {$buffer_x + ($load_x - $buffer_x) * $step / 64.0}]
+            set y [expr {$buffer_y + ($load_y - $buffer_y) * $step / 64.0}]
+            if {[in_memory_box $x $y]} {
+                set crosses 1
+                break
+            }
+        }
+        if {!$crosses} {
+            continue
+        }
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($load_x - [$box getDX] / 2.0)}] [expr {round($load_y - [$box getDY] / 2.0)}]
+        puts [format "cts: %s moved from (%.1f, %.1f) to the centre of its %d loads at (%.1f, %.1f) um" [$inst getName] \
+            [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}] $loads [expr {$load_x / $dbu}] [expr {$load_y / $dbu}]]
+        dict set moved_buffers [$inst getName] 1
+        incr moved
+    }
+    if {$moved == 0} {
+        break
+    }
+}
+puts "cts: [dict size $moved_buffers] tree buffers moved off the memories to the side of their loads"
+
 # Hang the SRAM clock pins on the register tree
 # Each pin joins the leaf net that clocks most of its wrapper's read flops, or the net above it when that leaf is full, so the macro is never clocked after the flops that take its data.
 foreach pin $macro_pins {

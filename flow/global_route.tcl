@@ -43,8 +43,8 @@ puts "global route: split $split clock buffers over the fanout limit"
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve capacity by layer
-# Most Metal2 tracks are held back for pin access, because a crowded Metal2 slows detailed routing far more than a longer route on Metal3.
-set_global_routing_layer_adjustment Metal2 0.65
+# Most Metal2 tracks are held back for pin access, because a crowded Metal2 slows detailed routing far more than a longer route on Metal3. At 0.65 the routing of run full16 kept an overflow of one vertical track in three cells where the clk_core trunk rises past the edge-port FIFO (x 475 to 497 um, y 1180 to 1296 um), so 0.6 gives each cell about a third of a Metal2 track more.
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
