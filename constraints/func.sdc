@@ -22,13 +22,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan inputs into the chains' first flops
-# Each chain shifts in from an edge_data pad, which in func is an edge port input. With scan_en held low no flop takes its scan data input, but the Liberty's setup and hold checks at SCD carry no condition on SCE, so the pad-to-SCD path of each chain's first flop would still be timed against the edge-to-core bound. Those eight paths are false in func: only the scan-in ports to scan data pins are cut, which leaves every functional path of the ports and every flop-to-SCD path in place, and shift mode times the scan inputs in full. Before scan replacement there is no SCD pin, and the exception is left out.
-set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_data_pins] > 0} {
-    set_false_path -from [get_ports {edge_data[0] edge_data[1] edge_data[2] edge_data[3] edge_data[4] edge_data[5] edge_data[6] edge_data[7]}] -to $scan_data_pins
-}
-
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
