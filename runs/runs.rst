@@ -28,3 +28,9 @@ row comes from the sign-off run with extracted parasitics.
    "full12, repeat of the kept flow with the extracted shift IR", 35dfab2, "GDS, full sign-off (OPEN, record passed); every figure equal to full7", +0.532, 0, +0.027, 0, 0, "646,690", signoff_05.rst
    "full13, u_ael_b inside the core, supply and open-net stops", "89119c6, resumed at e381dbb", "GDS, full sign-off (FAIL: slack, clocks, record; first attempt stopped by DRT-0206 in the func hold session)", +0.048, 0, -0.0017, 0, 0, "646,930", signoff_06.rst
    "full14, ECO clock-sink groups and extracted hold delay cells", "b41efaa, resumed from the first ECO session of full13", "GDS stale (Makefile dependency); sign-off FAIL: slack, lvs, drc, record", -0.490, n/a, n/a, 0, "stale GDS", "646,950", signoff_06.rst
+   "full15, hold delay cells judged in every mode", "f636ea2, from full14's func hold session", "GDS, full sign-off (FAIL: slack on chain 7's scan input, stale pending rows)", -0.205, n/a, +0.050, 0, 0, "646,915", signoff_07.rst
+   "full16, tree buffers moved off the memories", "caa93dc's clock tree on f636ea2, from the clock tree", "first ECO session: stopped to free the cores", "-0.60 (global route)", -6.11, "n/a", 0, n/a, n/a, signoff_07.rst
+   "full17, small buffers where setup is tight", "d6f84f8, from full15's func hold session", "shift hold session: stopped", n/a, n/a, n/a, 0, n/a, n/a, signoff_07.rst
+   "full18, from an empty build", caa93dc, "GDS, full sign-off (FAIL: crossings and constrained from the func exception, stale pending rows, record)", +0.285, 0, +0.052, 0, 0, "646,828", signoff_07.rst
+   "full19, tree buffers split at the memories", "caa93dc with a trial flow/cts.tcl, from the clock tree", "global route: overflow after repair, flow not kept", n/a, n/a, n/a, "1 track in 5 cells", n/a, n/a, signoff_07.rst
+   "trial20, chain heads held from repair_timing", "f433154's hold sessions by hand on full18's 8_eco2", "hold sessions, then signoff --only constrained,slack,sdc,clocks", +0.285, n/a, +0.038, n/a, n/a, n/a, signoff_07.rst
