@@ -108,6 +108,22 @@ if {[llength $short_endpoints] > 0} {
     }
 }
 
+# Insert one cell ahead of a pin, beside it
+# The delay cells and the small buffers share one running index, so that a name is never taken twice in a session.
+proc insert_ahead {pin cell prefix} {
+    set block [ord::get_db_block]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    while {[$block findInst $prefix$::delay_index] ne "NULL"} {
+        incr ::delay_index
+    }
+    set name $prefix$::delay_index
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name $name -net_name ${name}_net
+    incr ::delay_index
+    return $name
+}
+
 set tag [regsub -all {[^A-Za-z0-9]+} $label _]
 set delay_index 0
 set held_pins {}
@@ -120,33 +136,21 @@ foreach entry $short_endpoints {
         continue
     }
     set tight {}
+    set room $setup_room
     foreach {slack_mode slow_setup} [dict get $setup_slack $pin_name] {
         if {$slow_setup ne "unconstrained" && $slow_setup < $setup_room} {
             lappend tight "$slack_mode $slow_setup ns"
+            set room [expr {min($room, $slow_setup)}]
         }
     }
     if {[llength $tight] > 0} {
         # Small buffers where setup is tight
         # In run full15 repair_timing met such a pin, a scan input 8 ps short, with a sg13g2_dlygate4sd3_1 that costs 1.14 ns at the slow corner, and func setup missed by 0.205 ns there. A sg13g2_buf_1 beside the pin adds about 0.05 to 0.1 ns of hold at the fast corner, and at most 0.35 ns at the slow corner for input slews up to 1.26 ns into its neighbour's pin (the Liberty table), less the setup time that its sharper edge saves. So buffers go in one at a time until the pin meets the margin, as many as the tightest mode's slow-corner slack allows after 0.3 ns of reserve.
-        set room $setup_room
-        foreach {slack_mode slow_setup} [dict get $setup_slack $pin_name] {
-            if {$slow_setup ne "unconstrained"} {
-                set room [expr {min($room, $slow_setup)}]
-            }
-        }
         set allowed [expr {int(floor(($room - 0.3) / 0.35))}]
         set added 0
         set now $slack
         while {$added < $allowed && $now < $hold_margin} {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            while {[$block findInst ${tag}_hold_buffer$delay_index] ne "NULL"} {
-                incr delay_index
-            }
-            set name ${tag}_hold_buffer$delay_index
-            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
-                -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-                -buffer_name $name -net_name ${name}_net
-            incr delay_index
+            insert_ahead $pin sg13g2_buf_1 ${tag}_hold_buffer
             incr added
             set now [get_property [find_timing_paths -path_delay min -to $pin] slack]
         }
@@ -157,16 +161,8 @@ foreach entry $short_endpoints {
         }
         continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    while {[$block findInst ${tag}_hold_delay$delay_index] ne "NULL"} {
-        incr delay_index
-    }
-    set name ${tag}_hold_delay$delay_index
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name $name -net_name ${name}_net
+    set name [insert_ahead $pin sg13g2_dlygate4sd1_1 ${tag}_hold_delay]
     puts [format "%s: delay cell %s ahead of %s, hold slack %.3f ns on extracted wires, setup slack %s" $label $name $pin_name $slack [dict get $setup_slack $pin_name]]
-    incr delay_index
 }
 puts [format "%s: hold wns %.3f ns after the delay cells" $label [sta::worst_slack -min]]
 
