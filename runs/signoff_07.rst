@@ -170,6 +170,9 @@ and three delay cells at u_seg_lo data inputs. In the shift session the row_b
 chain head (``u_core/u_row_b/read_data[0]`` SCD, -0.080 ns, func setup
 +1.47 ns at the slow corner) reached +0.016 ns with three small buffers and
 was held out of ``repair_timing``; the chain 7 head met hold before repair.
+The shift session also found ``spi_clock_trunk_0`` open in the func
+session's output, as in full13, and routed it again; the capture session
+found no open net in the shift session's output.
 The checks run ended::
 
     SIGNOFF FAIL briar_vrc (not signed off): 2 passed; failed: slack, clocks
