@@ -183,15 +183,20 @@ chains: $(BUILD)/6_cts.odb scan/chains.txt scan/test_pins.txt
 	openroad -python -no_init -exit scripts/check_chains.py $(BUILD)/6_cts.odb scan/chains.txt scan/test_pins.txt
 
 # Clock insertion and skew
+# Both modes are reported before a miss in either fails the target, so a func miss never hides the shift groups.
 clock_report: $(BUILD)/6_cts.odb
-	CLOCK_MODE=func $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/6_clock_func.log
-	CLOCK_MODE=shift $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/6_clock_shift.log
+	status=0; \
+	CLOCK_MODE=func $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/6_clock_func.log || status=1; \
+	CLOCK_MODE=shift $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/6_clock_shift.log || status=1; \
+	exit $$status
 
 # Clock insertion and skew on the routed chip, with the parasitics that sign-off extracted
 SIGNOFF_OUT ?= build/signoff/briar_vrc
 final_clock_report: $(BUILD)/final.odb
-	CLOCK_MODE=func CLOCK_DATABASE=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/9_clock_func.log
-	CLOCK_MODE=shift CLOCK_DATABASE=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/9_clock_shift.log
+	status=0; \
+	CLOCK_MODE=func CLOCK_DATABASE=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/9_clock_func.log || status=1; \
+	CLOCK_MODE=shift CLOCK_DATABASE=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/9_clock_shift.log || status=1; \
+	exit $$status
 
 # Hold buffer area
 # The database is the final one once it exists, and the clock tree's until then.
@@ -286,10 +291,13 @@ signoff:
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
 	$(MAKE) shift_ir SHIFT_IR_SPEF=build/signoff/briar_vrc/parasitics/slow_1p08V_125C.spef
-	$(MAKE) final_clock_report handoff SIGNOFF_OUT=build/signoff/briar_vrc
-	@echo "make signoff: the project's scripts passed; the sign-off verdict follows"
-	@tail -n 1 build/signoff/briar_vrc.log
-	@tail -n 1 build/signoff/briar_vrc.log | grep -q "^SIGNOFF PASS"
+	$(MAKE) handoff SIGNOFF_OUT=build/signoff/briar_vrc
+	@status=0; \
+	$(MAKE) final_clock_report SIGNOFF_OUT=build/signoff/briar_vrc || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: the project's scripts passed; the sign-off verdict follows"; \
+	else echo "make signoff: the clock report missed its limits; the sign-off verdict follows"; fi; \
+	tail -n 1 build/signoff/briar_vrc.log; \
+	test $$status -eq 0 && tail -n 1 build/signoff/briar_vrc.log | grep -q "^SIGNOFF PASS"
 
 # Hand-off views
 # The SPEF files and the functional IR-drop maps are sign-off's own, from the run in SIGNOFF_OUT.

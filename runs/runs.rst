@@ -34,3 +34,7 @@ row comes from the sign-off run with extracted parasitics.
    "full18, from an empty build", caa93dc, "GDS, full sign-off (FAIL: crossings and constrained from the func exception, stale pending rows, record)", +0.285, 0, +0.052, 0, 0, "646,828", signoff_07.rst
    "full19, tree buffers split at the memories", "caa93dc with a trial flow/cts.tcl, from the clock tree", "global route: overflow after repair, flow not kept", n/a, n/a, n/a, "1 track in 5 cells", n/a, n/a, signoff_07.rst
    "trial20, chain heads held from repair_timing", "f433154's hold sessions by hand on full18's 8_eco2", "hold sessions, then signoff --only constrained,slack,sdc,clocks", +0.285, n/a, +0.038, n/a, n/a, n/a, signoff_07.rst
+   "full21, reverted scan-in exception from an empty build", fb76b9d, "GDS, full sign-off (OPEN: routing tool row and record), then --record", +0.188, 0, +0.052, 0, 0, "646,799", signoff_08.rst
+   "trial22, west column beside the segment store", "fb76b9d with a trial floorplan and tree split, from synthesis (6 threads)", "global route: overflow, flow not kept", n/a, n/a, n/a, "1 track in 28 cells", n/a, n/a, signoff_08.rst
+   "trial23, spi_sclk trunk clear of the memories, tree buffers split", "fb76b9d with a trial flow/cts.tcl and flow/global_route.tcl, from full21's placement", "global route: overflow in the second attempt, flow not kept", "+0.14 (global route, first attempt)", 0, "+0.03 (global route, first attempt)", "1 track in 2 cells", n/a, n/a, signoff_08.rst
+   "trial24, the segment store's channel entered from its east end", "trial23's clock tree stage with entry buffers, from full21's placement (4 threads)", "clock tree database; global-route estimate only, flow not kept", n/a, n/a, n/a, n/a, n/a, n/a, signoff_08.rst
