@@ -740,6 +740,13 @@ The margin is 0.40 ns, so the tree is built from a planned trunk and root,
 and the per-millimetre rate is measured at the first clock tree run.
 Registers in the far corners are kept to what the data flow needs there.
 
+No clock net crosses a memory upright, since a memory blocks Metal1 to
+Metal4. A trunk's first leg runs in a band of the core clear of the memories
+and their halos, a tree buffer stands on the same side of a memory as its
+registers, and the registers in the channel between u_seg_hi and u_seg_lo,
+which opens only at its ends, are clocked through entry buffers at the
+channel's east end, fed from near the top of their clock domains.
+
 Power grid
 ----------
 

@@ -21,6 +21,37 @@ set root_x [expr {$sum_x / $registers / $dbu}]
 set root_y [expr {$sum_y / $registers / $dbu}]
 puts [format "cts: clock root at (%.1f, %.1f) um, centre of %d registers" $root_x $root_y $registers]
 
+# Memories and their halos
+# No signal crosses a memory upright: an SRAM blocks Metal1 to Metal4, and its Metal5 straps run across it.
+set halo_dbu [expr {round(20.0 * $dbu)}]
+set ::memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::memory_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+    }
+}
+proc in_memory_box {x y} {
+    foreach box $::memory_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc column_clear {x y0 y1} {
+    set x_dbu [expr {round($x * $::dbu)}]
+    foreach box $::memory_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x_dbu >= $bx0 && $x_dbu <= $bx1 && max($y0, $y1) * $::dbu >= $by0 && min($y0, $y1) * $::dbu <= $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Build a buffered trunk from a clock pad to the root
 # The first repeater sits at the core edge in front of the pad, and the others follow at an even pitch of at most 500 um, first away from the pad's side and then across, with the last one at the root driving every load of the pad's net.
 proc build_trunk {pad_name prefix root_x root_y} {
@@ -39,6 +70,34 @@ proc build_trunk {pad_name prefix root_x root_y} {
     set start_x [expr {min(max($pad_x, $core_left), $core_right)}]
     set start_y [expr {min(max($pad_y, $core_bottom), $core_top)}]
     set vertical_first [expr {$pad_y < $core_bottom || $pad_y > $core_top}]
+
+    # Keep the first leg clear of the memories
+    # A pad above or below a memory would send the upright leg across it, and the router then takes each trunk net round the memory's end. In runs full18 and full21 the spi_sclk trunk, from the north pad above u_seg_lo, ran twice through the strip between the core ring and the segment store, beside the channel's clock nets, under its double width and spacing. The leg moves to the middle of the nearest band of the core clear of every memory and halo (x 1208 um for spi_sclk, between u_seg_lo and u_ael_a), and the pad's net runs along the core edge to it.
+    if {$vertical_first && ![column_clear $start_x $start_y $root_y]} {
+        set best {}
+        foreach direction {-1 1} {
+            set x $start_x
+            while {$x >= $core_left && $x <= $core_right && ![column_clear $x $start_y $root_y]} {
+                set x [expr {$x + $direction}]
+            }
+            if {$x < $core_left || $x > $core_right} {
+                continue
+            }
+            set edge $x
+            while {$x >= $core_left && $x <= $core_right && [column_clear $x $start_y $root_y]} {
+                set x [expr {$x + $direction}]
+            }
+            set middle [expr {($edge + $x - $direction) / 2.0}]
+            if {$best eq {} || abs($middle - $start_x) < abs($best - $start_x)} {
+                set best $middle
+            }
+        }
+        if {$best eq {}} {
+            error "cts: no clear column for the $prefix trunk"
+        }
+        puts [format "cts: %s trunk leg moved from x %.0f to x %.0f, clear of the memories" $prefix $start_x $best]
+        set start_x $best
+    }
     set rise [expr {$root_y - $start_y}]
     set run [expr {$root_x - $start_x}]
     set length [expr {abs($rise) + abs($run)}]
@@ -213,26 +272,12 @@ if {[llength $root_buffers] > 0} {
     remove_buffers {*}$root_buffers
 }
 
+# Legalize the tree buffers
+# The tree builder places buffers without regard to the memories, and one left over u_seg_hi looks from there as if all its loads lay across a memory. Legalized first, every buffer stands beside the memory, on the side where it will stay.
+detailed_placement
+
 # Keep tree buffers on the side of their loads
-# An SRAM blocks Metal1 to Metal4 and its Metal5 straps run across it, so no signal crosses a memory upright, and the channel between u_seg_hi and u_seg_lo is entered only from its ends. In run full14 the tree builder put the last-level buffers of u_intersect's record registers, which lie in that channel, over u_seg_hi, and legalization moved them to its south side. Each of those leaf nets then ran about 1.3 mm round the memory, and the ECO's buffers for the slow sinks behind them set the func skew at 0.619 ns. So a buffer whose straight line to the centre of its loads crosses a memory or its halo moves to that centre when the centre lies clear of every halo, and the detour falls on the net above, which carries only buffer inputs. Passes repeat until nothing moves, since a moved buffer shifts its parent's centre.
-set halo_dbu [expr {round(20.0 * $dbu)}]
-set ::memory_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::memory_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
-    }
-}
-proc in_memory_box {x y} {
-    foreach box $::memory_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
+# An SRAM blocks Metal1 to Metal4 and its Metal5 straps run across it, so no signal crosses a memory upright, and the channel between u_seg_hi and u_seg_lo is entered only from its ends. In run full14 the tree builder put the last-level buffers of u_intersect's record registers, which lie in that channel, over u_seg_hi, and legalization moved them to its south side. Each of those leaf nets then ran about 1.3 mm round the memory, and the ECO's buffers for the slow sinks behind them set the func skew at 0.619 ns. So a buffer whose straight line to the centre of its loads crosses a memory or its halo moves to that centre when the centre lies clear of every halo, and the detour falls on the net above, which carries only buffer inputs. Passes repeat until nothing moves, since a moved buffer shifts its parent's centre. The tree builder's dummy loads (clkload*) stand beside their buffer to balance it, so they count for no centre and move with the buffer.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -251,8 +296,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set sum_x 0.0
         set sum_y 0.0
         set loads 0
+        set dummies {}
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
                 continue
             }
             lassign [centre [$iterm getInst]] x y
@@ -283,6 +333,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
         set box [$inst getBBox]
         $inst setLocation [expr {round($load_x - [$box getDX] / 2.0)}] [expr {round($load_y - [$box getDY] / 2.0)}]
+        foreach dummy $dummies {
+            $dummy setLocation {*}[$inst getLocation]
+        }
         puts [format "cts: %s moved from (%.1f, %.1f) to the centre of its %d loads at (%.1f, %.1f) um" [$inst getName] \
             [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}] $loads [expr {$load_x / $dbu}] [expr {$load_y / $dbu}]]
         dict set moved_buffers [$inst getName] 1
@@ -293,6 +346,134 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 puts "cts: [dict size $moved_buffers] tree buffers moved off the memories to the side of their loads"
+
+# Split tree buffers whose loads lie on both sides of a memory
+# A buffer with loads on both sides stays on one of them, and in run full16 two such last-level buffers still drove record registers in the channel round u_seg_hi, at 0.30 ns of slew before the ECO. The registers and gates across a memory from the buffer move to a twin on the same input net, placed at their centre, so every net into a register stays on one side and only nets that feed buffers go round. Tree buffers among the loads stay, since a twin for them would only add a level.
+proc crosses_memory {x0 y0 x1 y1} {
+    for {set step 0} {$step <= 64} {incr step} {
+        if {[in_memory_box [expr {$x0 + ($x1 - $x0) * $step / 64.0}] [expr {$y0 + ($y1 - $y0) * $step / 64.0}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set twins 0
+foreach inst $tree_buffers {
+    lassign [centre $inst] buffer_x buffer_y
+    set across {}
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [centre [$iterm getInst]] x y
+        if {[crosses_memory $buffer_x $buffer_y $x $y]} {
+            lappend across $iterm
+        }
+    }
+    if {[llength $across] == 0 || [llength $across] == $loads} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $across {
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set twin_x [expr {$sum_x / [llength $across]}]
+    set twin_y [expr {$sum_y / [llength $across]}]
+    if {[in_memory_box $twin_x $twin_y]} {
+        puts [format "cts: %s keeps %d loads across a memory, whose centre lies in a halo" [$inst getName] [llength $across]]
+        continue
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_side]
+    set box [$inst getBBox]
+    $twin setLocation [expr {round($twin_x - [$box getDX] / 2.0)}] [expr {round($twin_y - [$box getDY] / 2.0)}]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [$inst getName]_side]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $across {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts [format "cts: %s gives %d of its %d loads across a memory to a twin at (%.1f, %.1f) um" [$inst getName] \
+        [llength $across] $loads [expr {$twin_x / $dbu}] [expr {$twin_y / $dbu}]]
+    incr twins
+}
+puts "cts: $twins tree buffers split at a memory"
+global_connect
+
+# Enter the segment store's channel from its east end
+# The channel between u_seg_hi and u_seg_lo opens only at its ends, so a net from a tree buffer outside it to the buffers inside runs round u_seg_hi, while the balance below sees it as a straight line across. Each such net gets an entry buffer just past the channel's east end, which takes over the buffers inside: the net to it turns one corner round the memory and the net from it runs along the channel, both as the estimate draws them. Fed from the channel buffers' own parents (trial24), the entries made the channel 0.58 ns later than the estimate had shown, and the balance raised the whole tree by about half a nanosecond to meet it; fed from as near the root as the domain's fanout allows (trial25), they skip the levels between, and the global-route estimate gave 0.44 ns of skew against full21's 0.66 ns, with no later insertion.
+set seg_hi_box [[$block findInst u_core/u_seg_hi/u_macro] getBBox]
+set seg_lo_box [[$block findInst u_core/u_seg_lo/u_macro] getBBox]
+set channel [list [$seg_hi_box xMin] [$seg_hi_box yMax] [$seg_hi_box xMax] [$seg_lo_box yMin]]
+proc in_channel {inst} {
+    lassign [centre $inst] x y
+    lassign $::channel x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+set entry_x [expr {[$seg_hi_box xMax] + round(25.0 * $dbu)}]
+set entry_y [expr {([$seg_hi_box yMax] + [$seg_lo_box yMin]) / 2}]
+set entry_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![in_channel $inst]} {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver eq "NULL" || [in_channel [$driver getInst]]} {
+        continue
+    }
+    # Feed the entry from as near the root as its domain allows
+    # The walk climbs the tree builder's buffers and stops below a net that already has 8 loads, the Liberty's fanout limit.
+    set net $input_net
+    while {1} {
+        set up_driver [$net getFirstOutput]
+        if {$up_driver eq "NULL" || ![string match clkbuf_* [[$up_driver getInst] getName]]} {
+            break
+        }
+        set up [[[$up_driver getInst] findITerm A] getNet]
+        if {[llength [$up getITerms]] > 8} {
+            break
+        }
+        set net $up
+    }
+    dict lappend entry_nets [$net getName] [$inst findITerm A]
+}
+set entries 0
+set chunks {}
+foreach net_name [lsort [dict keys $entry_nets]] {
+    set all [dict get $entry_nets $net_name]
+    for {set first 0} {$first < [llength $all]} {incr first 8} {
+        lappend chunks [list $net_name [lrange $all $first [expr {$first + 7}]]]
+    }
+}
+foreach chunk $chunks {
+    lassign $chunk net_name pins
+    set entry [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] channel_entry_$entries]
+    $entry setLocation $entry_x $entry_y
+    $entry setPlacementStatus PLACED
+    set entry_net [odb::dbNet_create $block channel_entry_$entries]
+    $entry_net setSigType CLOCK
+    [$entry findITerm A] connect [$block findNet $net_name]
+    [$entry findITerm X] connect $entry_net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $entry_net
+    }
+    puts "cts: channel entry $entries takes [llength $pins] buffers of $net_name"
+    incr entries
+}
+puts "cts: $entries channel entry buffers"
+global_connect
 
 # Hang the SRAM clock pins on the register tree
 # Each pin joins the leaf net that clocks most of its wrapper's read flops, or the net above it when that leaf is full, so the macro is never clocked after the flops that take its data.

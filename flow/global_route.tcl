@@ -48,6 +48,23 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Free Metal2 in the west strip
+# u_seg_lo, u_seg_hi and u_bin stand flush with the core's west edge (within a track), and the 6 um between the core ring and that edge, which holds no cells, is the only way from the south into the west end of the segment store's channel. In run full19 one track overflowed there. No track of it is needed for pin access, so along those memories the reserve on Metal2 is that of the upper layers.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_bottom [$core yMax]
+foreach wrapper {u_seg_lo u_seg_hi u_bin} {
+    set box [[$block findInst u_core/$wrapper/u_macro] getBBox]
+    if {[$box xMin] - [$core xMin] > $dbu} {
+        error "global route: $wrapper does not stand flush with the core's west edge"
+    }
+    set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+}
+set strip [list [expr {([$core xMin] - round(6.0 * $dbu)) / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+    [expr {[$core xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set_global_routing_region_adjustment $strip -layer Metal2 -adjustment 0.15
+puts [format "global route: west strip %.1f %.1f %.1f %.1f um, Metal2 adjustment 0.15" {*}$strip]
+
 # Route
 set congestion_report build/briar_vrc/logs/7_congestion.rpt
 file delete -force $congestion_report

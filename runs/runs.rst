@@ -38,3 +38,4 @@ row comes from the sign-off run with extracted parasitics.
    "trial22, west column beside the segment store", "fb76b9d with a trial floorplan and tree split, from synthesis (6 threads)", "global route: overflow, flow not kept", n/a, n/a, n/a, "1 track in 28 cells", n/a, n/a, signoff_08.rst
    "trial23, spi_sclk trunk clear of the memories, tree buffers split", "fb76b9d with a trial flow/cts.tcl and flow/global_route.tcl, from full21's placement", "global route: overflow in the second attempt, flow not kept", "+0.14 (global route, first attempt)", 0, "+0.03 (global route, first attempt)", "1 track in 2 cells", n/a, n/a, signoff_08.rst
    "trial24, the segment store's channel entered from its east end", "trial23's clock tree stage with entry buffers, from full21's placement (4 threads)", "clock tree database; global-route estimate only, flow not kept", n/a, n/a, n/a, n/a, n/a, n/a, signoff_08.rst
+   "trial25, channel entries fed from the top of their domains", "trial24's clock tree stage, entries fed nearer the root, from full21's placement (4 threads)", "clock tree database; global-route estimate", n/a, n/a, n/a, n/a, n/a, n/a, signoff_08.rst

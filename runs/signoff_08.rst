@@ -1,7 +1,7 @@
-Reverted scan-in exception from an empty build, and the clock tree at the segment store (full21 to trial24)
-==========================================================================================================
+Reverted scan-in exception from an empty build, and the clock tree at the segment store (full21 to trial25)
+===========================================================================================================
 
-One full run and three trials after run full18 (``runs/signoff_07.rst``). Each
+One full run and four trials after run full18 (``runs/signoff_07.rst``). Each
 was made in a fresh clone of the repository with its own build folder, at
 eight threads unless named otherwise.
 
@@ -66,6 +66,12 @@ is inside span_fill (``write_addr[2]`` to ``write_data[29]``).
 The record was then written with ``signoff run signoff/briar_vrc.toml --record``
 on full21's database, with its own output folder, since every other item of
 sign-off passed; ``runs/signoff.csv`` holds full21's figures from that run.
+That run itself failed the record check only on the two pending rows of the
+record, which no longer matched a miss. With those rows removed (commit
+``c160cf5``), a third sign-off run on the same database ended::
+
+    SIGNOFF OPEN briar_vrc (not signed off): 28 passed; open: routing; not
+    applicable: lock, frozen, rebuilt, levels, faults
 
 What missed, in the project's clock report on sign-off's slow extraction:
 
@@ -169,7 +175,48 @@ stage had thought, and the balance raised the rest of the tree to them with
 earliest, but the insertion rose by about half a nanosecond. The global-route
 estimate read 0.34 ns above the extracted figure in full21 (3.636 against
 3.299 ns), so trial24's tree would come to about 3.58 ns, over the 3.5 ns
-limit. The channel needs a shorter clock path rather than a later tree: its
-registers hang on u_intersect's record clock gate, which the placer put south
-of u_seg_hi, and a gate placed at the channel's east end, or an entry fed
-from nearer the root, are the ways left; neither was tried.
+limit. The channel needs a shorter clock path rather than a later tree.
+
+Trial25: channel entries fed from the top of their domains
+----------------------------------------------------------
+
+Trial24 with each entry buffer fed from as near the root as its clock domain
+allows: from the channel buffer's parent net, the step walks up through the
+tree builder's buffers while the net above has room for one more load under
+the fanout limit of 8. The channel's buffers then hang on two entries, one on
+``u_core/clk_group[1]`` (six buffers) and one on
+``u_core/u_intersect/clk_record`` (seven), the outputs of the group 1 gate's
+and the record gate's drivers, and skip the levels between. The clock tree
+stage ran at four threads, and its database was estimated as above:
+
+=====================================  ==========  ==========  ==========
+figure                                 full21      trial24     trial25
+=====================================  ==========  ==========  ==========
+latest register, placement estimate    3.228 ns    3.811 ns    3.546 ns
+balance cells                          296         928         628
+clk_core skew, global-route estimate   0.638 ns    0.456 ns    0.443 ns
+median insertion, same estimate        3.13 ns     3.69 ns     3.41 ns
+latest register, same estimate         3.636 ns    3.923 ns    3.710 ns
+clock pins over 150 ps, slow corner    37          0           0
+=====================================  ==========  ==========  ==========
+
+The latest register moved from the channel to u_row_a's read flops in the
+southeast, and at full21's offset between the estimate and the extracted
+figure (0.34 ns) the latest insertion would come to about 3.37 ns, under the
+3.5 ns limit, with a skew near 0.45 ns.
+
+The global route stage then ran at six threads on that database: no
+overflow, setup +0.07 ns and hold +0.05 ns at its own estimate (full21's:
++0.09 and -0.05 ns before its later repair). Timed on the stage's own
+database with its global-route parasitics, at the slow corner:
+
+=====================================  =====================  =====================
+figure, 7_global_route                 full21                 trial25
+=====================================  =====================  =====================
+clk_core skew, func                    0.657 ns               0.442 ns
+latest register                        3.621 ns (channel)     3.605 ns (u_row_a)
+clock pins over 150 ps, slow corner    32                     0
+=====================================  =====================  =====================
+
+These are estimates on an unrouted tree; the change, committed after
+full21, has not been through detailed routing, the ECO or sign-off.
