@@ -41,6 +41,14 @@ proc in_memory_box {x y} {
     }
     return 0
 }
+proc crosses_memory {x0 y0 x1 y1} {
+    for {set step 0} {$step <= 64} {incr step} {
+        if {[in_memory_box [expr {$x0 + ($x1 - $x0) * $step / 64.0}] [expr {$y0 + ($y1 - $y0) * $step / 64.0}]]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc column_clear {x y0 y1} {
     set x_dbu [expr {round($x * $::dbu)}]
     foreach box $::memory_boxes {
@@ -319,16 +327,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             continue
         }
         lassign [centre $inst] buffer_x buffer_y
-        set crosses 0
-        for {set step 0} {$step <= 64} {incr step} {
-            set x [expr {$buffer_x + ($load_x - $buffer_x) * $step / 64.0}]
-            set y [expr {$buffer_y + ($load_y - $buffer_y) * $step / 64.0}]
-            if {[in_memory_box $x $y]} {
-                set crosses 1
-                break
-            }
-        }
-        if {!$crosses} {
+        if {![crosses_memory $buffer_x $buffer_y $load_x $load_y]} {
             continue
         }
         set box [$inst getBBox]
@@ -349,14 +348,6 @@ puts "cts: [dict size $moved_buffers] tree buffers moved off the memories to the
 
 # Split tree buffers whose loads lie on both sides of a memory
 # A buffer with loads on both sides stays on one of them, and in run full16 two such last-level buffers still drove record registers in the channel round u_seg_hi, at 0.30 ns of slew before the ECO. The registers and gates across a memory from the buffer move to a twin on the same input net, placed at their centre, so every net into a register stays on one side and only nets that feed buffers go round. Tree buffers among the loads stay, since a twin for them would only add a level.
-proc crosses_memory {x0 y0 x1 y1} {
-    for {set step 0} {$step <= 64} {incr step} {
-        if {[in_memory_box [expr {$x0 + ($x1 - $x0) * $step / 64.0}] [expr {$y0 + ($y1 - $y0) * $step / 64.0}]]} {
-            return 1
-        }
-    }
-    return 0
-}
 set twins 0
 foreach inst $tree_buffers {
     lassign [centre $inst] buffer_x buffer_y
