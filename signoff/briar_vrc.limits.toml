@@ -101,3 +101,8 @@ density = true
 [[goal]]
 figure = "bench_line_cycles"
 max = 2048
+
+# Outline at the 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5660160
