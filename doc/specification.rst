@@ -806,3 +806,47 @@ dose_data[7:0] are timed against their group's shift clock with 8 ns of
 input and output delay. In capture mode the tester applies the inputs long
 before the capture edge, so they are only bounded at 8.695 ns, and it strobes
 every output 8 ns before the next 40 ns clk_core edge.
+
+Timing exceptions
+-----------------
+
+Every path exception of the three SDC files is listed below with the reason
+written above it in the SDC and the number of endpoints that its paths reach
+in each mode. A set_max_delay and the set_false_path -hold that follows it
+name the same paths, so they share a row, and an exception that is the same
+in shift and capture is listed once. The counts are taken by the timer on the
+final database of the run that each table names, with the mode's SDC at the
+slow corner and no exception in force, so that no exception hides the reach
+of another. An endpoint is a pin at which the timer ends a path: an output
+port, a D, SCD or reset pin of a flop, a memory pin, the input of a bond pad or
+antenna diode on a port's net, or another pin (a clock gate's enable, or a
+logic input at which case analysis stops the path). Both tables are written
+by ``scripts/exception_table.py``, which fails when an exception in an SDC
+file is not read, names an object that does not exist or reaches no
+endpoint.
+
+.. include:: exceptions.inc
+
+No exception takes the setup check off a functional path. Each set_max_delay
+keeps a bound of one core period on a crossing or an asynchronous port and
+goes with a false path for hold alone. The multicycle pair moves the dose
+outputs' checks to the dose_clk edge that captures them. The only full false
+path is in shift mode and ends at the D pins of the edge port's capture
+flops, which load their SCD input while scan_en is high. The SCD pins under
+the func bounds are links of the scan chains between clock domains, which
+carry data only in shift. Among the D pins under the bound from edge_clk to
+clk_core are ingest's record registers, which take the beat FIFO's words
+only after the write pointer has crossed its synchronizer. In shift and
+capture rst_n drives every asynchronous reset directly, so its bound reaches
+the reset pin of nearly every flop.
+
+The sign-off report counts the same pairs of exception and endpoint. Its
+excepted_endpoints figure counts an endpoint once for each exception that
+reaches it and once in each mode, as the last column of the second table
+does, and its timed_endpoints figure is the sum of the first column. In run
+full21 both figures equal these sums. The endpoints under some exception,
+each counted once in each mode, come to about half of that sum, because
+every bound and its hold false path reach the same endpoints. The six
+set_case_analysis commands that select the modes are counted among
+sign-off's exceptions (35 in run full21), but they reach no endpoint of their
+own and are not in the table, which holds the other 29.
