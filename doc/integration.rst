@@ -2,194 +2,345 @@
 Briar-VRC integration notes
 ==============================
 
-Briar-VRC is a complete padded die. You place it on the laser system's
-board between the job controller and the modulator driver, or take its
-hand-off views into a package or board-level flow. The function, the port
-protocols and the register map are given in the Briar-VRC specification and
-the Briar-VRC interface document. These notes cover what you need around
-them: supplies, bring-up, board timing, scan test, the hand-off views and
-the known limitations.
+Briar-VRC is a complete padded die that turns track outlines into laser
+dose. You place it on the laser system's board between the job controller,
+which sends edge records to its west port, and the modulator driver, which
+takes dose lines from its east port, or you take its hand-off views into a
+package or board-level flow. The function and the port protocols are given
+in the Briar-VRC specification and the Briar-VRC interface document.
 
-Die
-===
+The chip is not signed off. Its latest full run, full21 (commit
+``fb76b9d``), ended SIGNOFF OPEN, and its clock skew misses the
+specification's limit. The figures of that run are collected under Figures
+of run full21 and Limitations.
 
-The die is 2,144 um wide and 2,640 um tall, seal ring included. Each of the
-68 pads, 80 um wide, has a 70 um by 70 um bond pad on TopMetal2 outside
-it, in the order of the Floorplan section of the specification. The
-abstract LEF among the hand-off views gives every bond pad's position, with
-the supply pads as ports of VDD, VSS, IOVDD and IOVSS.
+Die and pads
+============
+
+The die is 2,144 um wide and 2,640 um tall, seal ring included. Its 68 pads,
+80 um wide, stand in the order of the Pad ring table in the Floorplan
+section of the Briar-VRC specification, 47 for signals and 21 for supplies.
+Each pad has a 70 um by 70 um bond pad on TopMetal2 outside it. The abstract
+LEF among the hand-off views gives every bond pad's position, with the
+supply pads as pins of VDD, VSS, IOVDD and IOVSS.
+
+.. table:: Pad cells
+
+   ===================  =====  ====================================================
+   cell                 pads   use
+   ===================  =====  ====================================================
+   sg13g2_IOPadIn       26     every input, clocks and test pins included
+   sg13g2_IOPadOut16mA  21     every output, about 4.3 ns into 10 pF at the slow
+                               corner
+   sg13g2_IOPadVdd      6      core supply
+   sg13g2_IOPadVss      6      core ground
+   sg13g2_IOPadIOVdd    5      pad ring supply
+   sg13g2_IOPadIOVss    4      pad ring ground
+   ===================  =====  ====================================================
+
+The clk_core pad is next to the southwest corner. The north and south I/O
+supply pads sit at the east end of their sides, nearest the switching
+outputs.
 
 Supplies
 ========
 
 .. table:: Supplies
 
-   ======  ==========  ==============  ======  ===================================
-   supply  nominal     range analysed  pads    use
-   ======  ==========  ==============  ======  ===================================
-   VDD     1.2 V       1.08 to 1.32 V  6       core logic, SRAMs, pad logic
-   VSS     0 V                         6       core ground
-   IOVDD   3.3 V       3.0 to 3.6 V    5       pad drivers and receivers
-   IOVSS   0 V                         4       pad ground
-   ======  ==========  ==============  ======  ===================================
+   ======  =======  ==============  =================================
+   supply  nominal  range analysed  use
+   ======  =======  ==============  =================================
+   VDD     1.2 V    1.08 to 1.32 V  core logic, SRAMs, pad logic
+   VSS     0 V                      core ground
+   IOVDD   3.3 V    3.0 to 3.6 V    pad drivers and receivers
+   IOVSS   0 V                      pad ground
+   ======  =======  ==============  =================================
 
-Every supply pad must be bonded. The core grid is fed from a ring that every
-VDD and VSS pad joins, and the static IR drop analysis assumes all of them. The timing corners pair the VDD range with the IOVDD range in the same
-order (slow 1.08 V and 3.0 V at 125 C, fast 1.32 V and 3.6 V at -40 C).
+Bond every supply pad. The core grid is fed from a ring that every VDD and
+VSS pad joins, and the static IR-drop analysis assumes all of them. The
+timing corners pair the two ranges in the same order: slow is 1.08 V and
+3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
+at -40 C. The power and IR drop of the functional and the shift workloads
+are in Figures of run full21. Both rest on Liberty power tables and
+simulated activity.
 
-.. table:: Power at the slow corner
+Clocks
+======
 
-   ========================  ========  ===============================================
-   workload                  power     source
-   ========================  ========  ===============================================
-   function, dense hatching  24.9 mW   sign-off power check on the testbench's
-                                       workload run, run full12
-   scan shift, random data   30.2 mW   shift IR script on a gate-level shift
-                                       simulation of the final netlist, run full12
-   ========================  ========  ===============================================
+.. table:: Clocks at the pins
 
-Both figures come from Liberty power tables and simulated activity. The
-current that the output pads draw from IOVDD to charge the board loads was
-not analysed separately.
+   ========  =========  ===========================================================
+   clock     direction  frequency
+   ========  =========  ===========================================================
+   clk_core  in         115 MHz in function mode, 100 MHz in shift, 25 MHz in
+                        capture
+   edge_clk  in         100 MHz from the controller, running whenever rst_n is high
+   spi_sclk  in         at most 25 MHz, SPI mode 0, low while idle
+   dose_clk  out        57.5 MHz (clk_core / 2), forwarded with the dose data
+   ========  =========  ===========================================================
 
-Bring-up
-========
+clk_core, edge_clk and spi_sclk are independent of one another. edge_clk
+must run whenever rst_n is high, because both soft reset sequences wait for
+an acknowledge from the edge_clk domain. In test mode edge_clk and spi_sclk
+are not used.
 
-Follow this order after power-up:
+Board timing
+============
 
-#. Hold rst_n low, test_mode low and scan_en low. Start clk_core at
-   115 MHz and edge_clk at 100 MHz. Keep spi_cs_n high and spi_sclk low.
+The budgets below are those of the Timing constraints section of the
+Briar-VRC specification, taken at the chip's pins. Board skew between a
+clock and its data counts against them. Every output was timed into 10 pF
+with an sg13g2_buf_4 driving every input. A heavier load slows the output
+pads, so keep the traces short or check your own load with the timing
+models.
+
+.. table:: Port budgets in function mode
+
+   ======================================  ===========================  ======================================================
+   ports                                   timing at the pins           what it leaves for the board
+   ======================================  ===========================  ======================================================
+   edge_data, edge_valid                   change 0 to 4.5 ns after a   the controller's clock-to-output and the skew between
+                                           rising edge of edge_clk,     edge_clk and the data lines must fit in 4.5 ns
+                                           sampled at the next one
+   dose_data, dose_line_start, dose_valid  valid from 8 ns before the   the trace delay difference and the receiver's setup
+                                           next rising edge of          must fit in 8 ns and its hold in 0 ns, so route
+                                           dose_clk until that edge     dose_clk and its data with equal delay
+   spi_mosi, spi_cs_n                      change at most 8 ns after    the master's clock-to-output and the trace skew must
+                                           the falling edge of          fit in 8 ns
+                                           spi_sclk
+   spi_miso                                launched on the falling      the traces there and back and the master's setup must
+                                           edge, valid 8 ns before the  fit in 8 ns
+                                           next rising edge
+   rst_n, dose_ready                       asynchronous                 no budget, each meets a synchronizer in the chip
+   edge_ready                              asynchronous                 no budget, synchronize it on your side
+   ======================================  ===========================  ======================================================
+
+Inside the chip every asynchronous port, spi_cs_n included, and every
+crossing between clock domains is bounded at one core period. The Timing
+exceptions section of the specification lists these bounds with the
+endpoints that each one reaches.
+
+Reset and bring-up
+==================
+
+rst_n resets every flop asynchronously and needs no clock to act. The core
+reset and the input-port reset are the bits core_reset and input_reset of
+CONTROL. Every other register, and the way to reach them over SPI, is given
+in the sections Registers and SPI of the Briar-VRC interface document.
+
+.. table:: Reset lengths and times
+
+   ============================  =================================================
+   event                         rule
+   ============================  =================================================
+   rst_n low                     at least 20 ns
+   rst_n rises                   the first SPI frame may start 100 ns later,
+                                 dose_clk toggles within 3 core cycles, and
+                                 edge_ready rises within 4.6 us
+   write setting a CONTROL bit   clear the bit in any later frame
+   write clearing core_reset     edge_ready rises within 4.6 us
+   write clearing input_reset    edge_ready rises within 200 ns
+   ============================  =================================================
+
+The Resets section of the Briar-VRC specification derives these times.
+Bring the chip up in this order:
+
+#. Hold rst_n, test_mode and scan_en low. Start clk_core at 115 MHz and
+   edge_clk at 100 MHz. Keep spi_cs_n high and spi_sclk low.
 #. Release rst_n after it has been low for at least 20 ns with both clocks
    running.
-#. From 100 ns after the release, write DOSE, CONTOUR, CORNER_LINES, VMIN
-   and VSTEP over SPI. Read ID (0x5652) to check the link.
+#. From 100 ns after the release, read ID (0x5652) to check the link, and
+   write DOSE, CONTOUR, CORNER_LINES, VMIN and VSTEP.
 #. Wait for edge_ready, which rises within 4.6 us of the release.
 #. Send the job's records, each edge before the fence that covers its first
-   line, and keep the look-ahead and live-edge rules of the specification.
+   line, and keep the look-ahead and live-edge rules of the Controller rules
+   section of the specification.
 #. Take the dose lines on the east port. Line 0 comes out once a fence
    covers it.
 
 After a job, read ERROR. A set bit names a record or line that did not come
 out as sent. Write 1 to a bit to clear it.
 
-Recovery
---------
-
 If the edge link loses framing (ERROR.beat_overrun, or a controller restart
 in mid-record), set and clear CONTROL.input_reset. When edge_ready is high
 again, read RECORDS and resume from that record number. The dose port and
-the lines already built are not affected.
-
-To abandon a job, set and clear CONTROL.core_reset. The chip stops the dose
-port at a beat boundary, clears its state and runs the initialization pass,
-and the next job starts at line 0 and record 0. The registers keep their
-values.
-
-edge_clk must run whenever rst_n is high, because both reset sequences wait
-for an acknowledge from the edge_clk domain.
-
-Board timing
-============
-
-The budgets in the Timing constraints section of the specification are
-given at the chip's pins. Board skew between a forwarded clock and its data
-counts against them.
-
-.. table:: What the budgets leave for the board
-
-   ======================================  =============================================================
-   interface                               board allowance
-   ======================================  =============================================================
-   edge_data, edge_valid                   must reach the pins within 4.5 ns after edge_clk rises there,
-                                           including the controller's clock-to-output and the skew
-                                           between edge_clk and the data lines
-   dose_data, dose_line_start, dose_valid  valid at the chip's pins 8 ns before the next dose_clk rising
-                                           edge there, and held for 0 ns after it, so route dose_clk
-                                           and the data lines with equal delay
-   spi_mosi, spi_cs_n                      valid within 8 ns after the falling spi_sclk edge at the pins
-   spi_miso                                valid 8 ns before the rising spi_sclk edge at the pins, so
-                                           the traces there and back and the controller's setup must
-                                           fit in 8 ns
-   edge_ready, dose_ready                  asynchronous, no budget
-   ======================================  =============================================================
-
-Each output was timed into 10 pF. A heavier load slows the pad (about
-4.3 ns into 10 pF at the slow corner), so keep the traces short or use the
-timing models below to check your own load.
+the lines already built are not affected. To abandon a job, set and clear
+CONTROL.core_reset. The chip stops the dose port at a beat boundary, clears
+its state and runs the initialization pass, and the next job starts at line
+0 and record 0. The registers keep their values.
 
 Scan test
 =========
 
-The chip has eight scan chains in four shift groups. The pin map and the
-chain order are the files ``scan/test_pins.txt`` and ``scan/chains.txt``,
-written by the scan stitching stage.
+The chip has eight scan chains in four shift groups. Chain ``c`` belongs to
+group ``c / 2`` (integer division), shifts in on edge_data[c] and out on
+dose_data[c]. The pin map is ``scan/test_pins.txt`` and the chain order,
+position by position, is ``scan/chains.txt``. Both are written by the scan
+stitching stage and copied into the hand-off views, together with a chain
+table that gives each chain's group, scan-in and scan-out pads, length, and
+first and last flop.
+
+.. table:: Chains
+
+   =====  ======  =============  ===============  ========================
+   chain  group   scan-in port   scan-out port    shifts on clk_core edges
+   =====  ======  =============  ===============  ========================
+   0, 1   0       edge_data[0],  dose_data[0],    1, 5, 9 and so on
+                  edge_data[1]   dose_data[1]
+   2, 3   1       edge_data[2],  dose_data[2],    2, 6, 10 and so on
+                  edge_data[3]   dose_data[3]
+   4, 5   2       edge_data[4],  dose_data[4],    3, 7, 11 and so on
+                  edge_data[5]   dose_data[5]
+   6, 7   3       edge_data[6],  dose_data[6],    4, 8, 12 and so on
+                  edge_data[7]   dose_data[7]
+   =====  ======  =============  ===============  ========================
 
 .. table:: Tester set-up
 
-   =========  ==========================================================================
-   step       pins
-   =========  ==========================================================================
-   reset      pulse rst_n low for at least 20 ns, then hold it high for the whole test
-   shift      test_mode 1, scan_en 1, clk_core at 100 MHz
-   capture    test_mode 1, scan_en 0, clk_core at 25 MHz, inputs applied well before the
-              capture edge, outputs strobed 8 ns before the next clk_core edge
-   =========  ==========================================================================
+   =======  =============================================================================
+   step     pins and timing
+   =======  =============================================================================
+   reset    pulse rst_n low for at least 20 ns, then hold it high for the whole test
+   shift    test_mode 1, scan_en 1, clk_core at 100 MHz, so each group shifts at
+            25 MHz. Change a chain's scan-in bit 0 to 8 ns after its group's clk_core
+            edge, and strobe its scan-out bit within the 8 ns before the group's next
+            edge.
+   capture  test_mode 1, scan_en 0, clk_core at 25 MHz, every group on every edge.
+            Apply the inputs well before the capture edge, and strobe the outputs 8 ns
+            before the next clk_core edge.
+   =======  =============================================================================
 
-Chain ``c`` shifts in on edge_data[c] and out on dose_data[c]. In shift,
-group ``k`` (chains ``2k`` and ``2k + 1``) takes one shift on every fourth
-clk_core edge, so you present a new bit on a chain's input once every four
-clk_core cycles, in time for its group's edge. The stagger counter counts
-every clk_core edge from the release of rst_n, whatever the mode, and group
-``k`` shifts on edges ``k + 1``, ``k + 5`` and so on, counting the first
-rising edge after the release as edge 1. Keep count of the edges from the
-release, or release rst_n with test_mode and scan_en already high, as the
-project's shift simulation does. The chains hold 575 to 591 flops, so a full
-load takes 591 shifts of each group, which is 2,364 clk_core cycles or
-23.6 us at 100 MHz. The two stagger counter flops are not on any chain.
+The stagger counter counts every clk_core rising edge from the release of
+rst_n, whatever the mode, and the first rising edge after the release is
+edge 1. Keep count of the edges from the release, or release rst_n with
+test_mode and scan_en already high, as the project's shift simulation does.
+A full load takes as many shifts of each group as the longest chain has
+flops, four clk_core cycles each. The two stagger counter flops are on no
+chain. In test mode rst_n drives every asynchronous reset directly, and the
+synchronizers are bypassed.
 
-No test patterns are delivered. The SRAMs are disabled in test mode and
-their BIST pins are tied off, so scan does not cover them, and they are
-exercised only by function-mode jobs.
+The SRAMs are disabled in test mode and their BIST pins are tied off. To
+time test-mode paths, use the netlist, the SPEF and the shift and capture
+SDC.
 
 Hand-off views
 ==============
 
-``make handoff`` writes these views into ``build/handoff`` from the final
-database and the sign-off run's extraction.
+``make signoff`` builds the chip from a clean checkout, runs the sign-off
+and then ``make handoff``, which writes the views into ``build/handoff``
+with a manifest that names every file. Once ``make signoff`` has run,
+``make handoff`` alone writes the views again from its sign-off run in
+``build/signoff/briar_vrc``.
 
 .. table:: Hand-off views
 
-   ===================================  ========================================================
-   file                                 content
-   ===================================  ========================================================
-   ``briar_vrc.gds``                    final layout with seal ring, metal and active fill
-   ``briar_vrc.v``                      final netlist, with scan and the clock tree
-   ``briar_vrc.lef``                    abstract with the bond pads as pins
-   ``briar_vrc_{slow,typ,fast}.lib``    timing models in function mode, one for each corner,
-                                        each written in a session with only that corner loaded
-   ``briar_vrc_{slow,typ,fast}.spef``   parasitics of the routed chip for each corner
-   ``constraints/*.sdc``                the SDC of function, shift and capture mode
-   ``scan/chains.txt``                  chain order
-   ``scan/test_pins.txt``               test pin map
-   ``ir/func``, ``ir/shift``            static IR-drop maps of both workloads
-   ===================================  ========================================================
+   =====================  ============================================================
+   view                   content
+   =====================  ============================================================
+   layout                 GDS of the final chip with seal ring, metal and active fill
+   netlist                the final netlist with scan and the clock tree, once plain
+                          and once with supply connections
+   abstract               LEF with the bond pads as pins
+   timing models          Liberty at the slow, typical and fast corner, function mode
+   parasitics             SPEF of the routed chip at each corner, sign-off's own
+                          extraction
+   constraints            SDC of function, shift and capture mode
+   scan                   the chain order, the test pin map, and the chain table with
+                          the tester's set-up for shift and capture
+   IR drop                reports of the functional and the shift workload, with a
+                          picture of each drop map
+   =====================  ============================================================
 
-The timing models include the board drivers (sg13g2_buf_4) and loads of
-the specification in every arc, so they describe the chip as the board sees
-it. There are no models for shift and capture mode. The corners are slow
-(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with 5% OCV
-in the sign-off timing.
+The timing models include the board drivers and loads of the specification
+in every arc, so they describe the chip as the board sees it. Each corner's
+model is written in a session with only that corner loaded. The functional
+IR report is sign-off's own, and the shift report comes from ``make
+shift_ir`` on sign-off's slow-corner extraction.
+
+Figures of run full21
+=====================
+
+The figures below come from run full21, ``make signoff`` from an empty
+build folder at commit ``fb76b9d``, with extracted parasitics. A later run
+will replace them here.
+
+.. table:: Figures of run full21
+
+   ==============================================  ========================================  ==================
+   figure                                          measured                                  limit
+   ==============================================  ========================================  ==================
+   setup slack, func, slow, typical and fast       +0.188, +1.950, +2.732 ns                 0 or more
+   hold slack, func, slow, typical and fast        +0.145, +0.091, +0.053 ns                 0 or more
+   register setup slack, shift and capture, slow   +2.061, +3.178 ns                         0 or more
+   hold slack, shift and capture, fast             +0.052 ns (row_b chain head, from         0 or more
+                                                   edge_data[6]), +0.053 ns
+   power, functional workload, slow                24.7 mW (bench workload run)
+   power, shift workload, slow                     30.16 mW (gate-level shift with random
+                                                   data)
+   static IR drop, functional workload             0.124% at 24.7 mW                         1.6% at its power
+   static IR drop, shift workload                  0.143% VDD, 0.120% VSS at 1.25 x          2% at 1.25 x power
+                                                   30.16 mW
+   chain lengths                                   575 to 591 flops (2.8%)                   within 5%
+   full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
+   shift simulation of the netlist                 8 of 8 chains pass                        every chain
+   DRC, LVS                                        0 markers, pass                           no marker
+   ==============================================  ========================================  ==================
 
 Limitations
 ===========
 
-* The sign-off run of the final chip ends SIGNOFF OPEN, not SIGNOFF PASS.
-  Every check passes except the routing layer check, which counts the
-  TopMetal2 pins of the 47 signal bond pads as signal wiring above Metal5.
-  No signal wire is above Metal5.
-* A CONTROL reset bit that is set when test_mode rises holds the reset
-  sequencer, with edge_ready and dose_valid low, until test_mode falls. Scan
-  test loads every state and does not depend on this.
+The figures here are from run full21 (commit ``fb76b9d``) unless an item
+names another run.
+
+* Sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, on the routing layer check,
+  which is listed as a tool row. The check counts the TopMetal2 pins of the
+  47 signal bond pads as signal wiring above Metal5, and a padded chip
+  cannot have its ports below TopMetal2. ``make route_layers`` stands in for
+  it. It reads every wire and via of the final DEF's signal nets and found
+  no signal wire or via above Metal5.
+* The clock skew misses the specification's 0.6 ns limit. clk_core measures
+  0.646 ns in function mode, and so does shift group 1, which holds the same
+  registers. The other shift groups measure 0.210 to 0.432 ns. The latest
+  sinks, at 3.299 ns from the pad against the 3.5 ns
+  limit, are u_intersect's record registers in the channel between u_seg_hi
+  and u_seg_lo, whose clock nets run round u_seg_hi. The earliest are
+  u_ael_b's read flops at 2.65 ns. Setup and hold were met in every mode at
+  every corner with this tree. A change to the clock tree stage after
+  full21 (commit ``f3869e9``) feeds the channel from near the top of its
+  clock domains and gave 0.44 ns of skew at the global-route estimate, but
+  it has not been through routing, the ECO or sign-off.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
-  Metal3, not on Metal4 and Metal5. Insertion delay and skew meet their
-  limits as built.
+  Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
+  trunk measures 0.31 ns/mm on extracted wires against the plan's
+  0.4 ns/mm. Holding the clock nets to Metal4 and Metal5 was tried in runs
+  full10 and full11. With double width and spacing two trunk nets stayed
+  open, and at the default width the trunk measured the same rate, setup
+  slack fell and one Metal4 fill-density marker appeared, so that flow was
+  not kept.
+* A reset bit of CONTROL that is set in test mode holds the reset sequencer
+  in its hold state, with edge acceptance off and the dose port stopped,
+  until test_mode falls. The input path reset is held off in test mode, so
+  the acknowledge that the sequencer waits for never comes. Scan test loads
+  every state and does not depend on this, and the tester's rst_n pulse
+  clears CONTROL. The RTL is frozen and keeps it.
+* Two mutants of sign-off's draw survive the bench (24 and 90), so it
+  catches 29 of 30 and 19 of 20. Mutant 24 makes the reset sequencer's
+  acknowledge synchronizer read as set from the first core edge after
+  reset. It is proved equivalent in function mode under the assumption that
+  the acknowledge reaches the core within six cycles, and it is observable
+  in test mode through the CONTROL wait above.
+  Mutant 90 inverts the enable of active list A. It has no proof. On the
+  bench's twelve runs its dose port and spi_miso are equal to the RTL's, and
+  edge_ready moves up to 80 ns earlier or later in one run, which the
+  interface document allows.
+* Two survivors of a second draw of mutants (seed 2) show only in test
+  mode, which no test of the project covers at RTL. Mutant 22 loses the
+  reset synchronizer bypass in test mode, and mutant 23 decodes shift mode
+  from test_mode alone. The gate-level shift simulation only flushes the
+  chains and was not run with either. They are listed as weaknesses of the
+  test-mode coverage.
+* Scan does not cover the SRAMs, which only function-mode jobs exercise,
+  and no test patterns are delivered. There are no timing models of shift
+  and capture mode.
+* The current that the output pads draw from IOVDD to charge the board
+  loads was not analysed on its own.
