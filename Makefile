@@ -300,27 +300,41 @@ signoff:
 	test $$status -eq 0 && tail -n 1 build/signoff/briar_vrc.log | grep -q "^SIGNOFF PASS"
 
 # Hand-off views
-# The SPEF files and the functional IR-drop maps are sign-off's own, from the run in SIGNOFF_OUT.
+# Every view comes from the one run that sign-off judged, so the target never starts a flow stage. It takes the final database and GDS as they are and stops if they, or the constraints, are not the ones that sign-off read. The SPEF files and the functional IR-drop maps are sign-off's own, from the run in SIGNOFF_OUT.
 HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Name the run after its build folder, or after the checkout when the build folder is inside it
+BUILD_FOLDER := $(notdir $(realpath build))
+RUN_NAME ?= $(if $(filter build,$(BUILD_FOLDER)),$(notdir $(CURDIR)),$(patsubst %-build,%,$(BUILD_FOLDER)))
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)
+HANDOFF_TAGS = --run $(RUN_NAME) --commit $(HANDOFF_COMMIT)
 .PHONY: handoff
 
-handoff: $(BUILD)/final.gds $(BUILD)/final.odb
+handoff:
+	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
-	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $$corner parasitics and timing model"; \
+	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef || exit 1; \
 	    HANDOFF_CORNER=$${corner%%_*} HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef HANDOFF_DIR=$(HANDOFF) \
 	        $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$${corner%%_*}.log || exit 1; \
 	done
+	@echo "handoff: layout, constraints and scan files"
 	cp $(BUILD)/final.gds $(HANDOFF)/briar_vrc.gds
-	cp $(BUILD)/final.v $(HANDOFF)/briar_vrc.v
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(HANDOFF)/constraints/
 	cp scan/chains.txt scan/test_pins.txt $(HANDOFF)/scan/
-	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(HANDOFF)/ir/func/
-	cp $(BUILD)/logs/shift_ir.log $(HANDOFF)/ir/shift/
-	cp -r $(BUILD)/shift_ir/. $(HANDOFF)/ir/shift/
-	ls -l $(HANDOFF) $(HANDOFF)/*/
+	openroad -python -no_init -exit scripts/handoff_scan.py --db $(BUILD)/final.odb --chains scan/chains.txt --pins scan/test_pins.txt \
+	    --shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc --out $(HANDOFF)/scan $(HANDOFF_TAGS) 2>&1 \
+	    | tee $(BUILD)/logs/handoff_scan.log
+	@echo "handoff: IR drop of the functional workload"
+	python3 scripts/handoff_ir.py func --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/ir/func $(HANDOFF_TAGS)
+	cp $(SIGNOFF_OUT)/ir/{VDD,VSS}.{voltage.csv,log} $(HANDOFF)/ir/func/
+	@echo "handoff: IR drop of the shift workload"
+	python3 scripts/handoff_ir.py shift --voltages $(BUILD)/shift_ir --log $(BUILD)/logs/shift_ir.log --out $(HANDOFF)/ir/shift $(HANDOFF_TAGS)
+	cp $(BUILD)/shift_ir/{VDD,VSS}.{voltage.csv,plain_voltage.csv,sources.loc} $(BUILD)/logs/shift_ir.log $(HANDOFF)/ir/shift/
+	python3 scripts/handoff_views.py manifest --dir $(HANDOFF) --signoff $(SIGNOFF_OUT) $(HANDOFF_TAGS)
 
 # Continuous integration
 ci: mutants formal variant_probe four_state route_layers_cases check early
