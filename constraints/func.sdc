@@ -65,7 +65,7 @@ set_max_delay 8.695 -ignore_clock_latency -to [get_ports edge_ready]
 set_false_path -hold -to [get_ports edge_ready]
 
 # Core and edge clock crossings
-# The beat FIFO pointers and the reset handshakes cross through synchronizers, so these paths are bounded to one core period.
+# The beat FIFO pointers and the reset handshakes cross through synchronizers, and the FIFO words are read only once the synchronized write pointer shows them written, so these paths are bounded to one core period.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks edge_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks edge_clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks edge_clk] -to [get_clocks clk_core]
