@@ -107,10 +107,10 @@ $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef: $(BUILD)/8_eco.odb
 .PHONY: eco
 eco: $(BUILD)/8_eco_capture.odb
 
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call PARASITICS,8_route)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(call PARASITICS,8_route)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_route) ECO_INPUT=8_route ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
-$(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
+$(BUILD)/8_eco2.odb: $(BUILD)/8_eco.odb $(call PARASITICS,8_eco)/fast_1p32V_m40C.spef $(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/route_opens.tcl flow/list_opens.tcl) $(STAGE_SCRIPTS)
 	ECO_SPEF_DIR=$(call PARASITICS,8_eco) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2.log
 
 $(call PARASITICS,8_eco2)/fast_1p32V_m40C.spef: $(BUILD)/8_eco2.odb
