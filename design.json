@@ -17,7 +17,6 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
-      "+test=saturate",
       "+test=limits",
       "+test=corners",
       "+test=backpressure",
@@ -26,7 +25,8 @@
       "+test=reset_chip",
       "+test=reset_min +seed=1",
       "+test=spi",
-      "+test=dose_reset"
+      "+test=dose_reset",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

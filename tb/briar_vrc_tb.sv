@@ -974,6 +974,8 @@ module briar_vrc_tb;
   endtask
 
   task automatic test_limits();
+    run_case("saturate");
+    core_reset_idle();
     run_case("overflow");
     check_error_clear("overflow");
     core_reset_idle();
@@ -1089,15 +1091,23 @@ module briar_vrc_tb;
       send_hold_fences = 1'b0;
     end
     finish_case();
-    test_mode_clocks();
   endtask
 
-  // Test-mode clocking seen at edge_ready
-  // The specification clocks the edge domain from clk_group[0] in test mode: every rising clk_core edge in capture, and the edges of stagger slot 0, one in four, in shift. edge_ready is launched in that domain, so from a release of rst_n in either mode it may move only at such an edge. It must also rise: in capture once the initialization pass has ended, and in shift either the same way (the RTL, which has no chains) or once the ones held on edge_data have shifted along group 0's chains to its flop (a netlist with chains). rst_n bypasses the reset synchronizers in test mode and clears the stagger counter, so the first rising edge after the release is in slot 0.
+  // Test mode
+  // An output may move only at a rising clk_core edge, and in shift only in the slot of the group that clocks it:
+  // group 0 for edge_ready, group 3 for spi_miso and the dose port, and group c / 2 for dose_data[c] (chain c).
+  // A stitched netlist puts chain contents on the outputs in shift, so values are checked in capture only.
+  localparam int TEST_PASS_CYCLES = 512;
+  localparam int TEST_CAPTURE_READY_EDGES = 520;
+  localparam int TEST_FRAME_PULSES = 40;
+  localparam logic [15:0] TEST_DOSE = 16'h00C3;
+
   bit test_clock_check = 1'b0;
   bit test_clock_shift = 1'b0;
+  bit test_sclk_run = 1'b0;
   int test_clock_edges = 0;
   realtime test_clock_rise = -1.0;
+  int test_moves [string];
 
   always @(posedge clk_core) begin
     if (test_clock_check) begin
@@ -1106,52 +1116,184 @@ module briar_vrc_tb;
     end
   end
 
-  always @(edge_ready) begin
-    if (test_clock_check) begin
-      if (test_clock_rise != $realtime)
-        fail($sformatf("%s mode: edge_ready moved at %0.3f ns, not at a rising clk_core edge (last at %0.3f ns)",
-                       test_clock_shift ? "shift" : "capture", $realtime, test_clock_rise));
-      else if (test_clock_shift && (test_clock_edges - 1) % 4 != 0)
-        fail($sformatf("shift mode: edge_ready moved at rising clk_core edge %0d after the release, outside stagger slot 0",
-                       test_clock_edges - 1));
+  task automatic check_test_move(input string name, input int group);
+    string mode;
+    if (!test_clock_check || rst_n !== 1'b1) return;
+    mode = test_clock_shift ? "shift" : "capture";
+    test_moves[name] = test_moves.exists(name) ? test_moves[name] + 1 : 1;
+    if (test_clock_rise != $realtime)
+      fail($sformatf("%s mode: %s moved at %0.3f ns, not at a rising clk_core edge (last at %0.3f ns)",
+                     mode, name, $realtime, test_clock_rise));
+    else if (test_clock_shift && (test_clock_edges - 1) % 4 != group)
+      fail($sformatf("shift mode: %s moved at rising clk_core edge %0d after the release, outside group %0d's slot",
+                     name, test_clock_edges, group));
+  endtask
+
+  always @(edge_ready) check_test_move("edge_ready", 0);
+  always @(spi_miso) check_test_move("spi_miso", 3);
+  always @(dose_clk) check_test_move("dose_clk", 3);
+  always @(dose_valid or dose_line_start or dose_data[15:8]) check_test_move("dose_valid, dose_line_start, dose_data[15:8]", 3);
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan_out
+    always @(dose_data[chain]) check_test_move($sformatf("dose_data[%0d]", chain), chain / 2);
+  end
+
+  // Run spi_sclk, which the SPI domain must ignore in test mode
+  initial begin : test_sclk
+    forever begin
+      wait (test_sclk_run);
+      #(SPI_HALF_NS);
+      spi_sclk = test_sclk_run;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
     end
   end
 
-  task automatic test_mode_clocks();
-    for (int shift = 0; shift < 2; shift++) begin
-      string label;
-      int limit;
-      label = shift ? "shift mode" : "capture mode";
-      limit = shift ? int'(16.0 * READY_AFTER_CHIP_NS / core_period_ns) : int'(4.0 * READY_AFTER_CHIP_NS / core_period_ns);
-      monitor_armed = 1'b0;
-      send_enable = 1'b0;
-      rx_active = 1'b0;
-      rst_n = 1'b0;
-      #(100.0);
-      edge_valid = 1'b0;
-      edge_data = 16'hFFFF;
-      test_mode = 1'b1;
-      scan_en = shift[0];
-      test_clock_shift = shift[0];
-      #(100.0);
-      if (edge_ready !== 1'b0) fail({label, ": edge_ready high while rst_n is low"});
-      @(negedge clk_core);
-      test_clock_edges = 0;
-      test_clock_check = 1'b1;
-      rst_n = 1'b1;
-      while (edge_ready !== 1'b1 && test_clock_edges < limit) @(posedge clk_core);
-      #(1.0);
-      if (edge_ready !== 1'b1)
-        fail($sformatf("%s: edge_ready did not rise within %0d clk_core edges of the release", label, limit));
-      else
-        $display("%s: edge_ready rose at rising clk_core edge %0d after the release", label, test_clock_edges - 1);
-      repeat (16) @(posedge clk_core);
-      test_clock_check = 1'b0;
-    end
+  task automatic check_reset_values(input string label);
+    if (edge_ready !== 1'b0 || dose_clk !== 1'b0 || dose_valid !== 1'b0 || dose_line_start !== 1'b0
+        || dose_data[15:8] !== 8'h00 || spi_miso !== 1'b0)
+      fail($sformatf("%s: outputs off their reset values while rst_n is low (edge_ready %b, dose_clk %b, dose_valid %b, dose_line_start %b, dose_data[15:8] %h, spi_miso %b)",
+                     label, edge_ready, dose_clk, dose_valid, dose_line_start, dose_data[15:8], spi_miso));
+  endtask
+
+  function automatic string test_move_counts();
+    string text;
+    text = "";
+    foreach (test_moves[name]) text = {text, (text == "") ? ": " : ", ", $sformatf("%s %0d", name, test_moves[name])};
+    return (text == "") ? ": none" : text;
+  endfunction
+
+  // Enter test mode with rst_n low, then release it
+  // The tester holds the functional inputs still, and spi_cs_n stays high so that the core arms for SPI requests.
+  task automatic test_mode_enter(input bit shift, input logic [31:0] frame);
+    string label;
+    label = shift ? "shift mode" : "capture mode";
+    monitor_armed = 1'b0;
+    send_enable = 1'b0;
+    rx_active = 1'b0;
+    drive_by_hand = 1'b1;
     rst_n = 1'b0;
+    #(100.0);
+    edge_valid = 1'b0;
+    edge_data = 16'hFFFF;
+    spi_cs_n = 1'b1;
+    spi_mosi = frame[31];
+    test_mode = 1'b1;
+    scan_en = shift;
+    test_clock_shift = shift;
+    test_sclk_run = 1'b1;
+    #(100.0 + random_below(20000) / 1000.0);
+    check_reset_values({label, " entry"});
+    @(negedge clk_core);
+    test_moves.delete();
+    test_clock_edges = 0;
+    test_clock_check = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  // Clock one SPI frame on group 3 and wait for edge_ready
+  // The SPI frame reset follows rst_n in test mode, so the frame starts at the release whatever spi_cs_n does, and
+  // its bit j is sampled at group 3's pulse j + 1. In capture the dose_clk divider leaves reset with rst_n and
+  // toggles at every rising clk_core edge from the first.
+  task automatic test_mode_run(input bit shift, input logic [31:0] frame, output int ready_edge);
+    string label;
+    int limit;
+    int pulses;
+    bit divider_fault;
+    label = shift ? "shift mode" : "capture mode";
+    limit = shift ? int'(16.0 * READY_AFTER_CHIP_NS / core_period_ns) : TEST_CAPTURE_READY_EDGES;
+    ready_edge = 0;
+    pulses = 0;
+    divider_fault = 1'b0;
+    while ((ready_edge == 0 && test_clock_edges < limit) || pulses < TEST_FRAME_PULSES) begin
+      @(posedge clk_core);
+      #(1.0);
+      if (!shift && !divider_fault && dose_clk !== test_clock_edges[0]) begin
+        divider_fault = 1'b1;
+        fail($sformatf("capture mode: dose_clk is %b after rising clk_core edge %0d, so it did not toggle at every edge from the release",
+                       dose_clk, test_clock_edges));
+      end
+      if (!shift || (test_clock_edges - 1) % 4 == 3) begin
+        pulses++;
+        spi_mosi = (pulses < 32) ? frame[31 - pulses] : 1'b0;
+      end
+      if (ready_edge == 0 && edge_ready === 1'b1) ready_edge = test_clock_edges;
+    end
+
+    // Judge the rise of edge_ready
+    if (ready_edge == 0)
+      fail($sformatf("%s: edge_ready did not rise within %0d clk_core edges of the release", label, limit));
+    else if (!shift && ready_edge <= TEST_PASS_CYCLES)
+      fail($sformatf("capture mode: edge_ready rose at edge %0d, before a %0d-cycle initialization pass could end",
+                     ready_edge, TEST_PASS_CYCLES));
+    else
+      $display("%s: edge_ready rose at rising clk_core edge %0d after the release", label, ready_edge);
+    repeat (16) @(posedge clk_core);
+    $display("%s: output moves over %0d edges%s", label, test_clock_edges, test_move_counts());
+  endtask
+
+  // Capture a write of DOSE, then read it in function mode
+  // Capture needs edge_ready within 516 core and 4 edge_clk cycles of the release, as after rst_n in function
+  // mode, because every group runs on every clk_core edge.
+  task automatic test_capture();
+    int ready_edge;
+    test_mode_enter(1'b0, {1'b0, ADDR_DOSE, TEST_DOSE, 8'h00});
+    test_mode_run(1'b0, {1'b0, ADDR_DOSE, TEST_DOSE, 8'h00}, ready_edge);
+
+    // Leave test mode with rst_n high
+    #(core_half_ns / 2.0);
+    test_clock_check = 1'b0;
+    test_sclk_run = 1'b0;
+    test_mode = 1'b0;
+    #(2.0 * SPI_HALF_NS);
+    drive_by_hand = 1'b0;
+    expect_register(ADDR_DOSE, TEST_DOSE, "capture mode write of DOSE, read in function mode");
+    expect_register(ADDR_CONTROL, 16'h0000, "CONTROL after the capture mode write");
+    $display("capture mode: DOSE written over SPI on clk_group[3] reads %04h in function mode", TEST_DOSE);
+  endtask
+
+  // Shift a read of ID, then assert rst_n between edges
+  // rst_n drives every asynchronous reset directly in test mode, so the outputs must take their reset values
+  // before the next clock edge.
+  task automatic test_shift();
+    int ready_edge;
+    logic ready_before;
+    logic clock_before;
+    test_mode_enter(1'b1, {1'b1, ADDR_ID, 24'h000000});
+    test_mode_run(1'b1, {1'b1, ADDR_ID, 24'h000000}, ready_edge);
+    for (int count = 0; count < 8 && dose_clk !== 1'b1; count++) @(posedge clk_core);
+    @(posedge clk_core);
+    #(core_half_ns / 2.0);
+    ready_before = edge_ready;
+    clock_before = dose_clk;
+    rst_n = 1'b0;
+    #(0.1);
+    check_reset_values("shift mode, rst_n asserted between edges");
+    $display("shift mode: rst_n asserted between edges with edge_ready %b, dose_clk %b", ready_before, clock_before);
+    test_clock_check = 1'b0;
+    test_sclk_run = 1'b0;
+  endtask
+
+  task automatic test_test_mode();
+    wait_ready("power-on rst_n");
+    test_capture();
+    test_shift();
+
+    // Return to function mode through rst_n
     #(100.0);
     test_mode = 1'b0;
     scan_en = 1'b0;
+    #(100.0);
+    drive_by_hand = 1'b0;
+    monitor_armed = 1'b1;
+    @(posedge clk_core);
+    #(READY_DELAY_NS);
+    rst_n = 1'b1;
+    spi_allowed_time = $realtime + SPI_GAP_NS;
+    expect_ready_within($realtime, READY_AFTER_CHIP_NS, "rst_n after test mode");
+    expect_register(ADDR_ID, 16'h5652, "ID after test mode");
+    expect_register(ADDR_DOSE, 16'h0080, "DOSE after rst_n in function mode");
+    wait_ready("rst_n after test mode");
   endtask
 
   task automatic test_reset_min();
@@ -1431,7 +1573,6 @@ module briar_vrc_tb;
     case (test_name)
       "basic": run_case("basic");
       "workload": test_workload();
-      "saturate": run_case("saturate");
       "limits": test_limits();
       "corners": run_case("corners");
       "backpressure": test_backpressure();
@@ -1441,6 +1582,7 @@ module briar_vrc_tb;
       "reset_min": test_reset_min();
       "spi": test_spi();
       "dose_reset": test_dose_reset();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (mismatch_count != 0) fail($sformatf("%0d output beats differ in all", mismatch_count));
