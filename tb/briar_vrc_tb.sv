@@ -1237,6 +1237,7 @@ module briar_vrc_tb;
   // mode, because every group runs on every clk_core edge.
   task automatic test_capture();
     int ready_edge;
+    logic [15:0] value;
     test_mode_enter(1'b0, {1'b0, ADDR_DOSE, TEST_DOSE, 8'h00});
     test_mode_run(1'b0, {1'b0, ADDR_DOSE, TEST_DOSE, 8'h00}, ready_edge);
 
@@ -1247,9 +1248,12 @@ module briar_vrc_tb;
     test_mode = 1'b0;
     #(2.0 * SPI_HALF_NS);
     drive_by_hand = 1'b0;
-    expect_register(ADDR_DOSE, TEST_DOSE, "capture mode write of DOSE, read in function mode");
+    spi_read(ADDR_DOSE, value);
+    if (value !== TEST_DOSE)
+      fail($sformatf("capture mode write of DOSE: reads %04h in function mode, expected %04h", value, TEST_DOSE));
+    else
+      $display("capture mode: the write of DOSE clocked on clk_group[3] reads %04h in function mode", value);
     expect_register(ADDR_CONTROL, 16'h0000, "CONTROL after the capture mode write");
-    $display("capture mode: DOSE written over SPI on clk_group[3] reads %04h in function mode", TEST_DOSE);
   endtask
 
   // Shift a read of ID, then assert rst_n between edges
