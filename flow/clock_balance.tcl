@@ -143,6 +143,26 @@ proc balance_clock {clock skew_target ceiling_margin label} {
         }
     }
 
+    # Mark the cells that feed a clock mux
+    # The test-mode muxes put the edge and SPI domains on group clocks in shift and capture, so a delay above a mux would move those domains in test mode, which this session does not time.
+    array set feeds_mux {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_mux2} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach term {A0 A1} {
+            set node [clock_parent [$inst findITerm $term]]
+            while {$node ne "NULL" && ![info exists feeds_mux([$node getName])]} {
+                set feeds_mux([$node getName]) 1
+                set input [clock_input $node]
+                if {$input eq "NULL"} {
+                    break
+                }
+                set node [clock_parent $input]
+            }
+        }
+    }
+
     # Plan the delays from the top of each subtree
     # A clock gate's timing is left alone, so a subtree below a gate takes its delay at the buffers under the gate. No cell adds less than about 0.1 ns, so a subtree that needs less takes 0.1 ns where its latest sink has room for it.
     set block [ord::get_db_block]
@@ -180,7 +200,7 @@ proc balance_clock {clock skew_target ceiling_margin label} {
         set room [expr {$ceiling - $cone_max($node_name) - $offset}]
         set amount [expr {min(max($need, 0.10), $room)}]
         set master [[[ord::get_db_block] findInst $node_name] getMaster]
-        if {$amount >= 0.10 && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        if {$amount >= 0.10 && [regexp {^sg13g2_(buf|dlygate)} [$master getName]] && ![info exists feeds_mux($node_name)]} {
             lappend plan [list $node_name $amount]
             set offset [expr {$offset + $amount}]
             if {$amount >= $need - 0.04} {

@@ -28,11 +28,9 @@ remove_fillers
 global_route -start_incremental
 
 # Balance the clock trees on extracted wires
-# The tree stage balances its subtrees on placement estimates, and the routed clock wires into the channel between u_seg_hi and u_seg_lo run longer than those estimates. Each round delays the subtrees that its own extraction finds early, so the second round corrects what the first one's new cells left.
+# The tree stage balances its subtrees on placement estimates, and the routed clock wires into the channel between u_seg_hi and u_seg_lo run longer than those estimates. Each round delays the clk_core subtrees that its own extraction finds early, so the second round corrects what the first one's new cells left. The edge and SPI trees are left alone, because in shift and capture they hang below group clocks, and a delay there raised shift group 3's insertion over its limit in a trial (tw22).
 source flow/clock_balance.tcl
-foreach clock {clk_core edge_clk spi_sclk} {
-    balance_clock $clock 0.45 0.05 $label
-}
+balance_clock clk_core 0.45 0.05 $label
 
 # Clear the nets that the input left open
 clear_open_nets [list_open_nets $input_stage.odb $label]

@@ -183,6 +183,13 @@ proc add_diode_beside {net_name pin_name diode_name} {
     puts "antenna diode $diode_name beside $pin_name on $net_name"
 }
 
+# Order cell pins by their names
+proc compare_iterm_names {first second} {
+    set first_name "[[$first getInst] getName]/[[$first getMTerm] getName]"
+    set second_name "[[$second getInst] getName]/[[$second getMTerm] getName]"
+    return [string compare $first_name $second_name]
+}
+
 # Reroute a repaired database
 # The session must have opened the routing with global_route -start_incremental before its edits.
 proc reroute_repairs {label drc_report} {
@@ -197,7 +204,8 @@ proc reroute_repairs {label drc_report} {
     # Repair antennas left by rerouting
     # repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
     set tag [regsub -all {[^A-Za-z0-9]+} $label _]
-    for {set round 1} {$round <= 4} {incr round} {
+    set reported_nets {}
+    for {set round 1} {$round <= 6} {incr round} {
         set report build/briar_vrc/logs/${tag}_antenna_$round.rpt
         set antenna_nets [check_antennas -report_file $report]
         if {$antenna_nets == 0} {
@@ -205,7 +213,11 @@ proc reroute_repairs {label drc_report} {
         }
         set violations [read_antenna_violations $report $antenna_nets]
         puts "$label: antenna round $round, $antenna_nets nets: [join [lmap entry $violations {join $entry { at }}] {, }]"
-        if {$round == 4} {
+        set previous_nets $reported_nets
+        foreach entry $violations {
+            lappend reported_nets [lindex $entry 0]
+        }
+        if {$round == 6} {
             break
         }
         if {$round >= 2} {
@@ -218,6 +230,25 @@ proc reroute_repairs {label drc_report} {
                         incr index
                     }
                     add_diode_beside $net_name $pin_name ${tag}_antenna_diode$index
+                }
+            }
+
+            # Protect every input of a net that comes back
+            # In run full22 a memory read-data net took diodes at one pin and then failed at another pin of the same net after the reroute, so a net reported in an earlier round gets a diode beside each of its inputs.
+            foreach net_name [lsort -unique [lmap entry $violations {lindex $entry 0}]] {
+                if {$net_name ni $previous_nets} {
+                    continue
+                }
+                set net [[ord::get_db_block] findNet $net_name]
+                foreach iterm [lsort -command compare_iterm_names [$net getITerms]] {
+                    set master [[$iterm getInst] getMaster]
+                    if {![$iterm isInputSignal] || [$master isBlock] || [$master isPad] || [$master getName] eq "sg13g2_antennanp"} {
+                        continue
+                    }
+                    while {[[ord::get_db_block] findInst ${tag}_antenna_diode$index] ne "NULL"} {
+                        incr index
+                    }
+                    add_diode_beside $net_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ${tag}_antenna_diode$index
                 }
             }
             detailed_placement
