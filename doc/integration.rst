@@ -234,22 +234,34 @@ with a manifest that names every file. Once ``make signoff`` has run,
 
 .. table:: Hand-off views
 
-   =====================  ============================================================
-   view                   content
-   =====================  ============================================================
-   layout                 GDS of the final chip with seal ring, metal and active fill
-   netlist                the final netlist with scan and the clock tree, once plain
-                          and once with supply connections
-   abstract               LEF with the bond pads as pins
-   timing models          Liberty at the slow, typical and fast corner, function mode
-   parasitics             SPEF of the routed chip at each corner, sign-off's own
-                          extraction
-   constraints            SDC of function, shift and capture mode
-   scan                   the chain order, the test pin map, and the chain table with
-                          the tester's set-up for shift and capture
-   IR drop                reports of the functional and the shift workload, with a
-                          picture of each drop map
-   =====================  ============================================================
+   ====================================  ============================================================
+   file                                  content
+   ====================================  ============================================================
+   ``MANIFEST.txt``                      every file below with the run and commit that made it
+   ``briar_vrc.gds``                     final chip with seal ring, metal and active fill
+   ``briar_vrc.v``                       final netlist with scan and the clock tree
+   ``briar_vrc_supplies.v``              the same netlist with the VDD, VSS, IOVDD and IOVSS
+                                         connections of every cell
+   ``briar_vrc.lef``                     abstract with the bond pads as pins
+   ``briar_vrc_{slow,typ,fast}.lib``     timing models in function mode, one for each corner
+   ``briar_vrc_{slow,typ,fast}.spef``    parasitics of the routed chip, sign-off's own extraction
+   ``constraints/*.sdc``                 SDC of function, shift and capture mode
+   ``scan/chains.txt``                   chain order
+   ``scan/test_pins.txt``                test pin map
+   ``scan/chain_map.txt``                per chain its group, scan-in and scan-out pads, length,
+                                         first and last flop, in shift order
+   ``scan/tester_setup.txt``             the tester's set-up for shift and capture
+   ``ir/func/report.txt``,               IR-drop reports per rail (worst drop, its place, power,
+   ``ir/shift/report.txt``               scaling, limit and activity source)
+   ``ir/*/VDD_drop.png``,                drop maps of both rails for each workload
+   ``ir/*/VSS_drop.png``
+   ====================================  ============================================================
+
+``make handoff`` takes the final database and GDS as built and stops if they
+or the SDC files differ from the ones that the sign-off run in
+``SIGNOFF_OUT`` read, so the SPEF files and the functional IR files always
+belong to the delivered layout. ``RUN_NAME`` sets the run name in the
+manifest.
 
 The timing models include the board drivers and loads of the specification
 in every arc, so they describe the chip as the board sees it. Each corner's
