@@ -124,6 +124,18 @@ proc insert_ahead {pin cell prefix} {
     return $name
 }
 
+# Read the early delay of the cell that drives a pin
+proc cell_early_delay {pin} {
+    set name [[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] getName]
+    set delays {}
+    foreach edge {rise fall} {
+        set input [get_property [get_pins $name/A] arrival_min_$edge]
+        set output [get_property [get_pins $name/X] arrival_min_$edge]
+        lappend delays [expr {$output - $input}]
+    }
+    return [tcl::mathfunc::min {*}$delays]
+}
+
 set tag [regsub -all {[^A-Za-z0-9]+} $label _]
 set delay_index 0
 set held_pins {}
@@ -146,16 +158,25 @@ foreach entry $short_endpoints {
     if {[llength $tight] > 0} {
         # Small buffers where setup is tight
         # In run full15 repair_timing met such a pin, a scan input 8 ps short, with a sg13g2_dlygate4sd3_1 that costs 1.14 ns at the slow corner, and func setup missed by 0.205 ns there. A sg13g2_buf_1 beside the pin adds about 0.05 to 0.1 ns of hold at the fast corner, and at most 0.35 ns at the slow corner for input slews up to 1.26 ns into its neighbour's pin (the Liberty table), less the setup time that its sharper edge saves. So buffers go in one at a time until the pin meets the margin, as many as the tightest mode's slow-corner slack allows after 0.3 ns of reserve.
-        set allowed [expr {int(floor(($room - 0.3) / 0.35))}]
-        set added 0
+        # A sg13g2_dlygate4sd1_1 beside the pin adds about 0.1 ns at the fast corner for at most 0.49 ns at the slow one (input slew 1.26 ns, 5% derate), so it goes first where the room allows it. In trial tw22 a pin 0.078 ns short with 0.96 ns of func setup slack took one small buffer, was left to repair_timing, and took a sg13g2_dlygate4sd3_1 that cost func setup 1.06 ns.
+        # The new cell's net has no extracted wire, so the wire that it takes over reads as zero after the insertion and the path's hold slack reads low. The pin's slack is therefore taken as its extracted slack plus the early delay of each new cell.
         set now $slack
+        set delay_cells 0
+        if {$room - 0.3 >= 0.49 && $now < $hold_margin} {
+            insert_ahead $pin sg13g2_dlygate4sd1_1 ${tag}_hold_delay
+            set now [expr {$now + [cell_early_delay $pin]}]
+            set room [expr {$room - 0.49}]
+            incr delay_cells
+        }
+        set allowed [expr {max(0, int(floor(($room - 0.3) / 0.35)))}]
+        set added 0
         while {$added < $allowed && $now < $hold_margin} {
             insert_ahead $pin sg13g2_buf_1 ${tag}_hold_buffer
+            set now [expr {$now + [cell_early_delay $pin]}]
             incr added
-            set now [get_property [find_timing_paths -path_delay min -to $pin] slack]
         }
-        puts [format "%s: %s at %.3f ns, slow setup slack (%s): %d of at most %d small buffers, hold slack now %.3f ns" \
-            $label $pin_name $slack [join $tight {, }] $added $allowed $now]
+        puts [format "%s: %s at %.3f ns, slow setup slack (%s): %d delay cells and %d of at most %d small buffers, hold slack now %.3f ns" \
+            $label $pin_name $slack [join $tight {, }] $delay_cells $added $allowed $now]
         if {$now >= 0.0} {
             lappend held_pins $pin_name
         }
