@@ -9,10 +9,10 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-The chip is not signed off. Its latest full run, full21 (commit
-``fb76b9d``), ended SIGNOFF OPEN, and its clock skew misses the
-specification's limit. The figures of that run are collected under Figures
-of run full21 and Limitations.
+The chip is not signed off. Its latest run, full24r (commit ``91f4ffc``),
+met every check of sign-off but the routing layer tool row and the record,
+which has since been renewed from it. The figures of that run are collected
+under Figures of run full24r and Limitations.
 
 Die and pads
 ============
@@ -61,7 +61,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of run full21. Both rest on Liberty power tables and
+are in Figures of run full24r. Both rest on Liberty power tables and
 simulated activity.
 
 Clocks
@@ -269,29 +269,31 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of run full21
-=====================
+Figures of run full24r
+======================
 
-The figures below come from run full21, ``make signoff`` from an empty
-build folder at commit ``fb76b9d``, with extracted parasitics. A later run
-will replace them here.
+The figures below come from run full24r, ``make signoff`` at commit
+``91f4ffc`` resumed from the second ECO round of run full24 (an empty build
+folder at ``844faca``), with extracted parasitics.
 
-.. table:: Figures of run full21
+.. table:: Figures of run full24r
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
    ==============================================  ========================================  ==================
-   setup slack, func, slow, typical and fast       +0.188, +1.950, +2.732 ns                 0 or more
-   hold slack, func, slow, typical and fast        +0.145, +0.091, +0.053 ns                 0 or more
-   register setup slack, shift and capture, slow   +2.061, +3.178 ns                         0 or more
-   hold slack, shift and capture, fast             +0.052 ns (row_b chain head, from         0 or more
-                                                   edge_data[6]), +0.053 ns
-   power, functional workload, slow                24.7 mW (bench workload run)
-   power, shift workload, slow                     30.16 mW (gate-level shift with random
+   setup slack, func, slow, typical and fast       +0.207, +1.744, +2.605 ns                 0 or more
+   hold slack, func, slow, typical and fast        +0.211, +0.127, +0.060 ns                 0 or more
+   setup slack, shift and capture, slow            +0.746 ns (rst_n bound to span_fill)      0 or more
+   hold slack, shift and capture, fast             +0.021 ns (chain 7 head, from             0 or more
+                                                   edge_data[7]), +0.053 ns
+   clk_core insertion and skew, func               3.350 ns, 0.468 ns                        3.5 ns, 0.6 ns
+   shift groups 0 to 3, skew                       0.251, 0.468, 0.227, 0.323 ns             0.6 ns
+   power, functional workload, slow                24.94 mW (bench workload run)
+   power, shift workload, slow                     30.34 mW (gate-level shift with random
                                                    data)
-   static IR drop, functional workload             0.124% at 24.7 mW                         1.6% at its power
-   static IR drop, shift workload                  0.143% VDD, 0.120% VSS at 1.25 x          2% at 1.25 x power
-                                                   30.16 mW
+   static IR drop, functional workload             0.127% at 24.94 mW                        1.6% at its power
+   static IR drop, shift workload                  0.182% VDD, 0.121% VSS at 1.25 x          2% at 1.25 x power
+                                                   30.34 mW
    chain lengths                                   575 to 591 flops (2.8%)                   within 5%
    full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
    shift simulation of the netlist                 8 of 8 chains pass                        every chain
@@ -301,7 +303,7 @@ will replace them here.
 Limitations
 ===========
 
-The figures here are from run full21 (commit ``fb76b9d``) unless an item
+The figures here are from run full24r (commit ``91f4ffc``) unless an item
 names another run.
 
 * Sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, on the routing layer check,
@@ -310,17 +312,14 @@ names another run.
   cannot have its ports below TopMetal2. ``make route_layers`` stands in for
   it. It reads every wire and via of the final DEF's signal nets and found
   no signal wire or via above Metal5.
-* The clock skew misses the specification's 0.6 ns limit. clk_core measures
-  0.646 ns in function mode, and so does shift group 1, which holds the same
-  registers. The other shift groups measure 0.210 to 0.432 ns. The latest
-  sinks, at 3.299 ns from the pad against the 3.5 ns
-  limit, are u_intersect's record registers in the channel between u_seg_hi
-  and u_seg_lo, whose clock nets run round u_seg_hi. The earliest are
-  u_ael_b's read flops at 2.65 ns. Setup and hold were met in every mode at
-  every corner with this tree. A change to the clock tree stage after
-  full21 (commit ``f3869e9``) feeds the channel from near the top of its
-  clock domains and gave 0.44 ns of skew at the global-route estimate, but
-  it has not been through routing, the ECO or sign-off.
+* Shift hold at chain 7's first flop, fed from edge_data[7], holds
+  +0.021 ns at the fast corner, the chip's thinnest margin. The same pin ends
+  a func scan-in path that the edge-to-core bound times, so its delay is
+  limited by func setup. Keep the tester's scan inputs within the shift
+  window of the specification.
+* spi_sclk's skew, 0.539 ns, is the closest to the 0.6 ns limit.
+* The release run, ``make signoff`` from an empty build folder at the
+  release commit followed by ``signoff run --release``, has not been made.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
   trunk measures 0.31 ns/mm on extracted wires against the plan's
@@ -339,18 +338,16 @@ names another run.
   catches 29 of 30 and 19 of 20. Mutant 24 makes the reset sequencer's
   acknowledge synchronizer read as set from the first core edge after
   reset. It is proved equivalent in function mode under the assumption that
-  the acknowledge reaches the core within six cycles, and it is observable
-  in test mode through the CONTROL wait above.
+  the acknowledge reaches the core within six cycles, and test mode lies outside
+  that proof.
   Mutant 90 inverts the enable of active list A. It has no proof. On the
   bench's twelve runs its dose port and spi_miso are equal to the RTL's, and
   edge_ready moves up to 80 ns earlier or later in one run, which the
   interface document allows.
-* Two survivors of a second draw of mutants (seed 2) show only in test
-  mode, which no test of the project covers at RTL. Mutant 22 loses the
-  reset synchronizer bypass in test mode, and mutant 23 decodes shift mode
-  from test_mode alone. The gate-level shift simulation only flushes the
-  chains and was not run with either. They are listed as weaknesses of the
-  test-mode coverage.
+* A second draw of mutants (seed 2) catches 28 of 30 and 18 of 20 with the
+  test-mode bench run. Its survivor 22 loses the edge-domain reset
+  synchronizer's bypass in test mode and shows at no port on the RTL, by
+  reading of the RTL rather than by proof.
 * Scan does not cover the SRAMs, which only function-mode jobs exercise,
   and no test patterns are delivered. There are no timing models of shift
   and capture mode.

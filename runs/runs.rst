@@ -39,3 +39,7 @@ row comes from the sign-off run with extracted parasitics.
    "trial23, spi_sclk trunk clear of the memories, tree buffers split", "fb76b9d with a trial flow/cts.tcl and flow/global_route.tcl, from full21's placement", "global route: overflow in the second attempt, flow not kept", "+0.14 (global route, first attempt)", 0, "+0.03 (global route, first attempt)", "1 track in 2 cells", n/a, n/a, signoff_08.rst
    "trial24, the segment store's channel entered from its east end", "trial23's clock tree stage with entry buffers, from full21's placement (4 threads)", "clock tree database; global-route estimate only, flow not kept", n/a, n/a, n/a, n/a, n/a, n/a, signoff_08.rst
    "trial25, channel entries fed from the top of their domains", "trial24's clock tree stage, entries fed nearer the root, from full21's placement (4 threads)", "clock tree database; global-route estimate", n/a, n/a, n/a, n/a, n/a, n/a, signoff_08.rst
+   "full22, channel entries of f3869e9 from an empty build", 4e1052a, "first ECO session: stopped, one antenna net left after four rounds", "+0.07 (global route)", 0, "+0.05 (global route)", 0, "1 antenna net", n/a, signoff_09.rst
+   "tw22, trial25's route with the first clock balance", "c419268's ECO on trial25's global route", "final database, clock report and sign-off (FAIL: shift group 3 insertion 3.513 ns, func setup on chain 7's scan input)", -0.198, n/a, +0.042, 0, 0, "652,326", signoff_09.rst
+   "full24, clk_core balance below the muxes, antenna diodes at every input", 844faca, "final database; stopped to free the cores for full24r", n/a, n/a, n/a, 0, 0, n/a, signoff_09.rst
+   "full24r, hold sessions of 91f4ffc on full24's second ECO round", "91f4ffc, resumed from full24's second ECO round", "GDS, full sign-off (FAIL: record, excepted_endpoints; OPEN: routing), then --record", +0.207, 0, +0.021, 0, 0, "651,923", signoff_09.rst
