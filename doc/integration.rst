@@ -338,8 +338,8 @@ names another run.
   catches 29 of 30 and 19 of 20. Mutant 24 makes the reset sequencer's
   acknowledge synchronizer read as set from the first core edge after
   reset. It is proved equivalent in function mode under the assumption that
-  the acknowledge reaches the core within six cycles, and test mode lies outside
-  that proof.
+  the acknowledge reaches the core within six cycles, and with test mode left free
+  the same comparison fails.
   Mutant 90 inverts the enable of active list A. It has no proof. On the
   bench's twelve runs its dose port and spi_miso are equal to the RTL's, and
   edge_ready moves up to 80 ns earlier or later in one run, which the
