@@ -117,7 +117,11 @@ ended::
 The hold slack of chain 7's head came out at +0.021 ns on sign-off's
 extraction, below the session's estimate of +0.087 ns, and is the chip's
 worst hold slack. The record was then renewed from full24r's database with
-``signoff run --record``.
+``signoff run --record`` at ``d20053c`` (documents only after ``91f4ffc``),
+which ran every check again and ended::
+
+    SIGNOFF OPEN briar_vrc (not signed off): 27 passed; open: routing;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ==========================================  ===========================  ===========================
 figure                                      full21 (fb76b9d)             full24r (91f4ffc)
