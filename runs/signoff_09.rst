@@ -117,7 +117,7 @@ ended::
 The hold slack of chain 7's head came out at +0.021 ns on sign-off's
 extraction, below the session's estimate of +0.087 ns, and is the chip's
 worst hold slack. The record was then renewed from full24r's database with
-``signoff run --record`` at ``d20053c`` (documents only after ``91f4ffc``),
+``signoff run --record`` in its own checkout at ``91f4ffc``,
 which ran every check again and ended::
 
     SIGNOFF OPEN briar_vrc (not signed off): 27 passed; open: routing;
