@@ -318,8 +318,10 @@ names another run.
   limited by func setup. Keep the tester's scan inputs within the shift
   window of the specification.
 * spi_sclk's skew, 0.539 ns, is the closest to the 0.6 ns limit.
-* The release run, ``make signoff`` from an empty build folder at the
-  release commit followed by ``signoff run --release``, has not been made.
+* Release 1.0, ``make signoff`` from an empty build folder at the release
+  commit, has not been made. The release bars of the sign-off command on
+  run full24r's database fail on the routing layer check alone, because a
+  release lets no item stand open.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
   trunk measures 0.31 ns/mm on extracted wires against the plan's

@@ -143,6 +143,20 @@ shift IR at 1.25 x power                    0.143% / 0.120% (30.16 mW)   0.182% 
 DRC, LVS                                    0, pass                      0, pass
 ==========================================  ===========================  ===========================
 
+The release bars on full24r's database
+--------------------------------------
+
+``signoff run signoff/briar_vrc.toml --release`` in a clone at ``d8a0109``
+(the renewed record) with full24r's build folder ended::
+
+    SIGNOFF FAIL briar_vrc (not signed off): 28 passed; failed: routing;
+    not applicable: lock, frozen, rebuilt, levels, faults
+    fail top_layer: 47 nets above Metal5: clk_core on TopMetal2 at 424.000 105.000 um, ...
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+At a release the tool row cannot stand open, so the routing layer check
+fails there. Every other check passed, the record among them.
+
 Not run: the release run (``make signoff`` from an empty build folder at
 the release commit, then ``signoff run --release``). Full24r's result rests
 on full24's stages up to the second ECO round, whose inputs are the same at
