@@ -9,10 +9,12 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-The chip is not signed off. Its latest run, full24r (commit ``91f4ffc``),
-met every check of sign-off but the routing layer tool row and the record,
-which has since been renewed from it. The figures of that run are collected
-under Figures of run full24r and Limitations.
+This is release 1.0, commit ``f781ccf``, built by run full25 from a clean
+checkout with an empty build folder. The chip is not signed off. Sign-off
+ended SIGNOFF OPEN: every check passed except the routing layer check, which
+is listed as a tool row. The release bars fail on that row alone. The
+figures of that run are collected under Figures of release 1.0 and
+Limitations.
 
 Die and pads
 ============
@@ -61,7 +63,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of run full24r. Both rest on Liberty power tables and
+are in Figures of release 1.0. Both rest on Liberty power tables and
 simulated activity.
 
 Clocks
@@ -216,8 +218,9 @@ edge 1. Keep count of the edges from the release, or release rst_n with
 test_mode and scan_en already high, as the project's shift simulation does.
 A full load takes as many shifts of each group as the longest chain has
 flops, four clk_core cycles each. The two stagger counter flops are on no
-chain. In test mode rst_n drives every asynchronous reset directly, and the
-synchronizers are bypassed.
+chain. In test mode rst_n drives every asynchronous reset directly, and the reset
+synchronizers are bypassed; the synchronizers of the other crossings are
+scan flops on the chains.
 
 The SRAMs are disabled in test mode and their BIST pins are tied off. To
 time test-mode paths, use the netlist, the SPEF and the shift and capture
@@ -269,14 +272,14 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of run full24r
+Figures of release 1.0
 ======================
 
-The figures below come from run full24r, ``make signoff`` at commit
-``91f4ffc`` resumed from the second ECO round of run full24 (an empty build
-folder at ``844faca``), with extracted parasitics.
+The figures below come from run full25, ``make signoff`` from a clean
+checkout of commit ``f781ccf`` with an empty build folder, with extracted
+parasitics.
 
-.. table:: Figures of run full24r
+.. table:: Figures of release 1.0 (run full25)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -303,8 +306,8 @@ folder at ``844faca``), with extracted parasitics.
 Limitations
 ===========
 
-The figures here are from run full24r (commit ``91f4ffc``) unless an item
-names another run.
+The figures here are from run full25 (release 1.0, commit ``f781ccf``)
+unless an item names another run.
 
 * Sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, on the routing layer check,
   which is listed as a tool row. The check counts the TopMetal2 pins of the
@@ -318,9 +321,8 @@ names another run.
   limited by func setup. Keep the tester's scan inputs within the shift
   window of the specification.
 * spi_sclk's skew, 0.539 ns, is the closest to the 0.6 ns limit.
-* Release 1.0, ``make signoff`` from an empty build folder at the release
-  commit, has not been made. The release bars of the sign-off command on
-  run full24r's database fail on the routing layer check alone, because a
+* The release bars of the sign-off command (``signoff run --release``) on
+  run full25's build fail on the routing layer check alone, because a
   release lets no item stand open.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core

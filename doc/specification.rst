@@ -518,10 +518,13 @@ after synthesis.
           reset_ctrl
    =====  ============================================================================
 
-In test mode the synchronizers and reset sequencers are bypassed and every
-asynchronous reset follows rst_n directly. The sequencer's own state still
-advances on its group clock: a reset bit of CONTROL set in test mode holds it
-in its hold state, with edge acceptance off and the dose port stopped, until
+In test mode the reset synchronizers and reset sequencers are bypassed and
+every asynchronous reset follows rst_n directly. The synchronizers of the
+other crossings (the beat FIFO's pointers, the edge port's enable and
+overrun, the dose port's ready, the reset acknowledge and the SPI
+crossings) are not bypassed: their flops are scan flops on the chains.
+The sequencer's own state still advances on its group clock: a reset bit
+of CONTROL set in test mode holds it in its hold state, with edge acceptance off and the dose port stopped, until
 test_mode falls, because the input path reset is held off in test mode and
 its acknowledge never comes. Scan test loads that state like any other and
 does not depend on it. The stagger counter is 0 after
