@@ -847,9 +847,10 @@ The sign-off report counts the same pairs of exception and endpoint. Its
 excepted_endpoints figure counts an endpoint once for each exception that
 reaches it and once in each mode, as the last column of the second table
 does, and its timed_endpoints figure is the sum of the first column. In runs
-full21 and full24r both figures equal these sums. The endpoints under some exception,
-each counted once in each mode, come to about half of that sum, because
+full21, full24r and full25 (release 1.0) both figures equal these sums. The
+endpoints under some exception, each counted once in each mode, come to about half of that sum, because
 every bound and its hold false path reach the same endpoints. The six
 set_case_analysis commands that select the modes are counted among
-sign-off's exceptions (35 in runs full21 and full24r), but they reach no endpoint of their
-own and are not in the table, which holds the other 29.
+sign-off's exceptions (35 in runs full21, full24r and full25), but they
+reach no endpoint of their own and are not in the table, which holds the
+other 29.
