@@ -218,9 +218,9 @@ edge 1. Keep count of the edges from the release, or release rst_n with
 test_mode and scan_en already high, as the project's shift simulation does.
 A full load takes as many shifts of each group as the longest chain has
 flops, four clk_core cycles each. The two stagger counter flops are on no
-chain. In test mode rst_n drives every asynchronous reset directly, and the reset
-synchronizers are bypassed; the synchronizers of the other crossings are
-scan flops on the chains.
+chain. In test mode rst_n drives every asynchronous reset directly, and
+the reset synchronizers are bypassed; the synchronizers of the other
+crossings are scan flops on the chains.
 
 The SRAMs are disabled in test mode and their BIST pins are tied off. To
 time test-mode paths, use the netlist, the SPEF and the shift and capture

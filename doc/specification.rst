@@ -524,8 +524,8 @@ other crossings (the beat FIFO's pointers, the edge port's enable and
 overrun, the dose port's ready, the reset acknowledge and the SPI
 crossings) are not bypassed: their flops are scan flops on the chains.
 The sequencer's own state still advances on its group clock: a reset bit
-of CONTROL set in test mode holds it in its hold state, with edge acceptance off and the dose port stopped, until
-test_mode falls, because the input path reset is held off in test mode and
+of CONTROL set in test mode holds it in its hold state, with edge acceptance
+off and the dose port stopped, until test_mode falls, because the input path reset is held off in test mode and
 its acknowledge never comes. Scan test loads that state like any other and
 does not depend on it. The stagger counter is 0 after
 rst_n, so group ``k`` shifts on the clk_core rising edges numbered
@@ -848,8 +848,8 @@ excepted_endpoints figure counts an endpoint once for each exception that
 reaches it and once in each mode, as the last column of the second table
 does, and its timed_endpoints figure is the sum of the first column. In runs
 full21, full24r and full25 (release 1.0) both figures equal these sums. The
-endpoints under some exception, each counted once in each mode, come to about half of that sum, because
-every bound and its hold false path reach the same endpoints. The six
+endpoints under some exception, each counted once in each mode, come to
+about half of that sum, because every bound and its hold false path reach the same endpoints. The six
 set_case_analysis commands that select the modes are counted among
 sign-off's exceptions (35 in runs full21, full24r and full25), but they
 reach no endpoint of their own and are not in the table, which holds the

@@ -157,7 +157,8 @@ The release bars on full24r's database
 At a release the tool row cannot stand open, so the routing layer check
 fails there. Every other check passed, the record among them.
 
-Not run: the release run (``make signoff`` from an empty build folder at
-the release commit, then ``signoff run --release``). Full24r's result rests
+Not run here: the release run (``make signoff`` from an empty build folder
+at the release commit, then ``signoff run --release``); it was made later as
+run full25 (``runs/signoff_10.rst``). Full24r's result rests
 on full24's stages up to the second ECO round, whose inputs are the same at
 ``91f4ffc``.
