@@ -209,19 +209,21 @@ hold_area: $(HOLD_DB)
 	HOLD_DATABASE=$(HOLD_DB) HOLD_LISTS="$(HOLD_LISTS)" $(OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(BUILD)/logs/hold_area.log
 
 # Signal routing layers of the routed chip
-# This stands in for the sign-off routing layer check, which counts the bond pads' TopMetal2 pins as signal wiring.
+# The project's check of the specification's layer rule (Floorplan section): signals route on Metal1 to Metal5.
+# Sign-off's routing check counts a net's ports with its wires, and the ports are the bond pads on TopMetal2,
+# so this check alone bars the signal layers; make signoff stops when it fails.
 route_layers: $(BUILD)/final.def
 	python3 scripts/check_route_layers.py $(TECH_LEF) $(BUILD)/final.def 2>&1 | tee $(BUILD)/logs/route_layers.log
 
 # The route layer check on its own cases: the good one must pass and each bad one must fail
 route_layers_cases:
 	python3 scripts/check_route_layers.py $(TECH_LEF) tests/cases/route_layers_good.def
-	for case in wire via unknown; do \
+	for case in wire via unknown count truncated tail; do \
 	    if python3 scripts/check_route_layers.py $(TECH_LEF) tests/cases/route_layers_$$case.def; then \
 	        echo "route_layers_cases: $$case was not caught"; exit 1; \
 	    fi; \
 	done
-	@echo "route_layers_cases: the good case passed and the three bad cases failed"
+	@echo "route_layers_cases: the good case passed and the six bad cases failed"
 
 # Layout picture
 picture: $(BUILD)/layout.png

@@ -9,7 +9,9 @@ layers. Vias are resolved to their layers from the DEF's VIAS section and the
 technology LEF. The supply grid (SPECIALNETS) and the pin shapes (PINS) are
 not signal wiring; the pin shapes are counted per layer and reported only.
 Any token that the parser does not know, a missing section or a via without
-a definition fails the check.
+a definition fails the check. So does a DEF that is not read to its end: a
+section whose statement count differs from the count it declares, or a file
+that does not end in END DESIGN.
 """
 
 import re
@@ -45,8 +47,15 @@ def lef_vias(path):
 
 
 def section(text, keyword):
-    match = re.search(rf"^{keyword} \d+ ;(.*?)^END {keyword}\b", text, re.S | re.M)
-    return match.group(1) if match else None
+    """The body of a DEF section and the statement count that it declares."""
+    match = re.search(rf"^\s*{keyword} (\d+) ;(.*?)^\s*END {keyword}\b", text, re.S | re.M)
+    if not match:
+        return None
+    body = match.group(2)
+    statements = sum(1 for statement in body.split(";") if statement.strip())
+    if statements != int(match.group(1)):
+        fail(f"the {keyword} section declares {match.group(1)} statements and holds {statements}")
+    return body
 
 
 def main():
@@ -61,6 +70,8 @@ def main():
         fail(f"cannot read an input: {error}")
     if not vias:
         fail(f"no VIA in {tech_lef}")
+    if not re.search(r"^\s*END DESIGN\s*$", text.rstrip().rsplit("\n", 1)[-1]):
+        fail("the DEF does not end in END DESIGN: it was not read to its end")
     print(f"route layers: {def_path}, vias from {tech_lef} and the DEF, allowed {ALLOWED[0]} to {ALLOWED[-1]}")
 
     via_text = section(text, "VIAS")

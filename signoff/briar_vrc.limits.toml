@@ -89,8 +89,10 @@ load_ff = 10000.0
 [power]
 corner = "slow_1p08V_125C"
 
+# Core grid on TopMetal1 and TopMetal2. The signal layers, Metal1 to Metal5,
+# are the project's own route layer check: this check counts ports, and the
+# chip's ports are its bond pads on TopMetal2
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # Filled chip
