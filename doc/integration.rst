@@ -9,12 +9,12 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.0, commit ``f781ccf``, built by run full25 from a clean
-checkout with an empty build folder. The chip is not signed off. Sign-off
-ended SIGNOFF OPEN: every check passed except the routing layer check, which
-is listed as a tool row. The release bars fail on that row alone. The
-figures of that run are collected under Figures of release 1.0 and
-Limitations.
+This is release 1.1, commit ``29fe581``, built by run full26 from a clean
+checkout with an empty build folder. The chip is signed off: sign-off and
+its release bars both ended SIGNOFF PASS. The layout is release 1.0's
+(commit ``f781ccf``, run full25), written again byte for byte, so the
+figures of release 1.0 stand. They are collected under Figures of release
+1.1 and Limitations.
 
 Die and pads
 ============
@@ -63,7 +63,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.0. Both rest on Liberty power tables and
+are in Figures of release 1.1. Both rest on Liberty power tables and
 simulated activity.
 
 Clocks
@@ -272,14 +272,14 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.0
+Figures of release 1.1
 ======================
 
-The figures below come from run full25, ``make signoff`` from a clean
-checkout of commit ``f781ccf`` with an empty build folder, with extracted
-parasitics.
+The figures below come from run full26, ``make signoff`` from a clean
+checkout of commit ``29fe581`` with an empty build folder, with extracted
+parasitics. They are the same as run full25's (release 1.0).
 
-.. table:: Figures of release 1.0 (run full25)
+.. table:: Figures of release 1.1 (run full26)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -306,24 +306,30 @@ parasitics.
 Limitations
 ===========
 
-The figures here are from run full25 (release 1.0, commit ``f781ccf``)
+The figures here are from run full26 (release 1.1, commit ``29fe581``)
 unless an item names another run.
 
-* Sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, on the routing layer check,
-  which is listed as a tool row. The check counts the TopMetal2 pins of the
-  47 signal bond pads as signal wiring above Metal5, and a padded chip
-  cannot have its ports below TopMetal2. ``make route_layers`` stands in for
-  it. It reads every wire and via of the final DEF's signal nets and found
-  no signal wire or via above Metal5.
+* The rule that signals route on Metal1 to Metal5 is held by the project's
+  route layer check (``make route_layers``), not by sign-off, whose routing
+  check counts the bond pads' TopMetal2 pins with the signal nets. The route
+  layer check reads every wire and via of the final DEF's signal nets and
+  found none above Metal5.
 * Shift hold at chain 7's first flop, fed from edge_data[7], holds
   +0.021 ns at the fast corner, the chip's thinnest margin. The same pin ends
   a func scan-in path that the edge-to-core bound times, so its delay is
   limited by func setup. Keep the tester's scan inputs within the shift
   window of the specification.
 * spi_sclk's skew, 0.539 ns, is the closest to the 0.6 ns limit.
-* The release bars of the sign-off command (``signoff run --release``) on
-  run full25's build fail on the routing layer check alone, because a
-  release lets no item stand open.
+* The release bars (``signoff run --release``) leave out the kit's extra
+  DRC rules on a chip of over 10,000 cells. Run full26's own sign-off ran
+  them and found no marker.
+* The first round of the routed-database ECO leaves the clk_core trunk net
+  clock_trunk_1 partly unrouted, and the second round reroutes it. That
+  round's clock balance reads the trunk segment without parasitics, and the
+  segment is common to every clk_core sink. The final database has
+  parasitics on every net.
+* The chip has no spare cells, so a logic fix after tape-out would need new
+  base layers.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
   trunk measures 0.31 ns/mm on extracted wires against the plan's
@@ -352,8 +358,9 @@ unless an item names another run.
   test-mode bench run. Its survivor 22 loses the edge-domain reset
   synchronizer's bypass in test mode and shows at no port on the RTL, by
   reading of the RTL rather than by proof.
-* Scan does not cover the SRAMs, which only function-mode jobs exercise,
-  and no test patterns are delivered. There are no timing models of shift
+* No test covers the SRAMs. Scan stops at their pins, their BIST pins are
+  tied off, and only function-mode jobs exercise them. No test patterns are
+  delivered. There are no timing models of shift
   and capture mode.
 * The current that the output pads draw from IOVDD to charge the board
   loads was not analysed on its own.

@@ -44,3 +44,4 @@ row comes from the sign-off run with extracted parasitics.
    "full24, clk_core balance below the muxes, antenna diodes at every input", 844faca, "final database; stopped to free the cores for full24r", n/a, n/a, n/a, 0, 0, n/a, signoff_09.rst
    "full24r, hold sessions of 91f4ffc on full24's second ECO round", "91f4ffc, resumed from full24's second ECO round", "GDS, full sign-off (FAIL: record, excepted_endpoints; OPEN: routing), then --record", +0.207, 0, +0.021, 0, 0, "651,923", signoff_09.rst
    "full25, release 1.0 from an empty build", f781ccf, "GDS, full sign-off (OPEN: routing tool row), then --record and --release (FAIL: routing tool row)", +0.207, 0, +0.021, 0, 0, "651,923", signoff_10.rst
+   "full26, release 1.1 from an empty build, routing limit on the supply layer", 29fe581, "GDS, full sign-off (PASS), then --release (PASS); final DEF and netlist equal to full25", +0.207, 0, +0.021, 0, 0, "651,923", signoff_11.rst
