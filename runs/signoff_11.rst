@@ -64,6 +64,22 @@ The sign-off command ended::
 DRC ran the kit's extra rules and found no marker. The record check passed
 against the committed ``runs/signoff.csv``, so no new record was written.
 
+The route layer check stops make signoff
+----------------------------------------
+
+On a bad input, full26's final DEF cut short by its last three lines (with
+its date kept, so that no stage ran again), ``make signoff NUM_CORES=3`` in
+full26's clone ran four-state, the target check, chains and hold area, and
+stopped at the route layer check before the sign-off command::
+
+    route layers: the DEF does not end in END DESIGN: it was not read to its end
+    ROUTE LAYERS FAIL
+    make[1]: *** [Makefile:216: route_layers] Error 1
+    make: *** [Makefile:292: signoff] Error 2
+
+The final DEF was put back afterwards (same MD5). ``make ci`` runs the check
+on its good case and its six bad cases.
+
 The release bars
 ----------------
 
