@@ -88,10 +88,12 @@ $(BUILD)/8_route.odb $(BUILD)/8_route.def &: $(BUILD)/7_global_route.odb $(call 
 gds: $(BUILD)/final.gds
 
 # Extract a routed database
-# The ECO works from the sign-off command's own parasitics of each routed database. Those runs' verdicts are not the sign-off and are not read, but an ECO session stops if its SPEF files are missing.
+# The ECO works from the sign-off command's own parasitics of each routed database. The stage stops unless that check passed, so that no ECO round balances or repairs from a partial extraction. A run of one check ends SIGNOFF PARTIAL when it passes.
 PARASITICS = build/signoff/briar_vrc.$(1)/parasitics
 define extract_stage
-	-signoff run signoff/briar_vrc.toml --only parasitics -D stage=$(1) --out build/signoff/briar_vrc.$(1) -j $(NUM_CORES)
+	signoff run signoff/briar_vrc.toml --only parasitics -D stage=$(1) --out build/signoff/briar_vrc.$(1) -j $(NUM_CORES) 2>&1 \
+	    | tee $(BUILD)/logs/extract_$(1).log
+	grep -q "^PASS  parasitics" $(BUILD)/logs/extract_$(1).log
 	test -f $(call PARASITICS,$(1))/slow_1p08V_125C.spef
 	test -f $(call PARASITICS,$(1))/fast_1p32V_m40C.spef
 endef
@@ -316,7 +318,7 @@ HANDOFF_TAGS = --run $(RUN_NAME) --commit $(HANDOFF_COMMIT)
 handoff:
 	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan $(HANDOFF)/spares
 	for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner parasitics and timing model"; \
 	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef || exit 1; \
@@ -330,6 +332,8 @@ handoff:
 	openroad -python -no_init -exit scripts/handoff_scan.py --db $(BUILD)/final.odb --chains scan/chains.txt --pins scan/test_pins.txt \
 	    --shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc --out $(HANDOFF)/scan $(HANDOFF_TAGS) 2>&1 \
 	    | tee $(BUILD)/logs/handoff_scan.log
+	openroad -python -no_init -exit scripts/handoff_spares.py --db $(BUILD)/final.odb --out $(HANDOFF)/spares $(HANDOFF_TAGS) 2>&1 \
+	    | tee $(BUILD)/logs/handoff_spares.log
 	@echo "handoff: IR drop of the functional workload"
 	python3 scripts/handoff_ir.py func --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/ir/func $(HANDOFF_TAGS)
 	cp $(SIGNOFF_OUT)/ir/{VDD,VSS}.{voltage.csv,log} $(HANDOFF)/ir/func/

@@ -35,10 +35,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan inputs and outputs by chain
+# The tester changes each scan input 10 to 20 ns after its group's clk_core edge, in the middle of the group's 40 ns period. A window that opened at the edge left each chain head's hold to be made up by delay cells, about 3.4 ns of them for the clock's insertion at the fast corner, and the func bound on the same pins limits those cells.
 for {set chain 0} {$chain < 8} {incr chain} {
     set group_clock shift_clk_g[expr {$chain / 2}]
-    set_input_delay -clock $group_clock -max 8.0 [get_ports "edge_data\[$chain\]"]
-    set_input_delay -clock $group_clock -min 0.0 [get_ports "edge_data\[$chain\]"]
+    set_input_delay -clock $group_clock -max 20.0 [get_ports "edge_data\[$chain\]"]
+    set_input_delay -clock $group_clock -min 10.0 [get_ports "edge_data\[$chain\]"]
     set_output_delay -clock $group_clock -max 8.0 [get_ports "dose_data\[$chain\]"]
     set_output_delay -clock $group_clock -min 0.0 [get_ports "dose_data\[$chain\]"]
 }

@@ -10,7 +10,7 @@ set sum_x 0.0
 set sum_y 0.0
 set registers 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]

@@ -46,6 +46,113 @@ foreach inst [$block getInsts] {
 }
 puts "detail place: moved $moved read flops to their memory pins"
 
+# Add spare cell groups
+# Each 200 um tile of the core that holds 100 logic cells or more gets a group at the logic cell nearest its centre, and a tile of the intersection, sorter, span, row buffer or ingest units with 1,200 or more gets a second group, the two at the tile's quarter points. The groups go in before the repair, so every later stage legalizes round them, and each keeps its tie cells beside it.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tile [expr {round(200.0 * $dbu)}]
+set dense_units {u_intersect u_sort_array u_span_fill u_row_buffers u_ingest}
+set tiles [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]] || [string match TAP_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set key [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]]
+    dict lappend tiles $key $inst
+}
+set spare_mix {
+    nand2_0 sg13g2_nand2_2 nand2_1 sg13g2_nand2_2 nor2_0 sg13g2_nor2_2 nor2_1 sg13g2_nor2_2
+    inv_0 sg13g2_inv_4 inv_1 sg13g2_inv_4 mux2 sg13g2_mux2_2 xor2 sg13g2_xor2_1
+    a21o sg13g2_a21o_2 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1
+}
+set group 0
+set spare_cells 0
+set held {}
+foreach key [lsort -dictionary [dict keys $tiles]] {
+    set members [dict get $tiles $key]
+    if {[llength $members] < 100} {
+        continue
+    }
+    set dense 0
+    foreach inst $members {
+        if {[lindex [split [$inst getName] /] 1] in $dense_units} {
+            incr dense
+        }
+    }
+    lassign $key column row
+    set centre_x [expr {[$core xMin] + $column * $tile + $tile / 2}]
+    set centre_y [expr {[$core yMin] + $row * $tile + $tile / 2}]
+    if {$dense >= 1200} {
+        set anchors [list [list [expr {$centre_x - $tile / 4}] $centre_y] [list [expr {$centre_x + $tile / 4}] $centre_y]]
+    } else {
+        set anchors [list [list $centre_x $centre_y]]
+    }
+    foreach anchor $anchors {
+        lassign $anchor anchor_x anchor_y
+
+        # Take the nearest logic cell's place
+        set best ""
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                lassign [list $x $y] place_x place_y
+            }
+        }
+        set prefix [format spare_g%02d $group]
+
+        # Create the tie cells and their nets
+        foreach level {lo hi} {
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$level] ${prefix}_tie$level]
+            $tie setLocation $place_x $place_y
+            $tie setPlacementStatus PLACED
+            set tie_net($level) [odb::dbNet_create $block ${prefix}_tie_$level]
+            [$tie findITerm [expr {$level eq "lo" ? "L_LO" : "L_HI"}]] connect $tie_net($level)
+        }
+
+        # Create the spares with every input tied
+        # Resets are tied inactive and every other input low, so the flop's clock pin loads no clock net. The flop alone is left free of dont_touch, because a dont_touch flop stops the tree builder.
+        set offset 0
+        foreach {function master_name} $spare_mix {
+            set master [[ord::get_db] findMaster $master_name]
+            set inst [odb::dbInst_create $block $master ${prefix}_$function]
+            $inst setLocation [expr {$place_x + $offset}] $place_y
+            $inst setPlacementStatus PLACED
+            set offset [expr {$offset + [$master getWidth]}]
+            foreach term [$inst getITerms] {
+                set mterm [$term getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[string match *_B [$mterm getName]]} {
+                    $term connect $tie_net(hi)
+                } else {
+                    $term connect $tie_net(lo)
+                }
+            }
+            if {$function ne "flop"} {
+                lappend held $inst
+            }
+            incr spare_cells
+        }
+        foreach level {lo hi} {
+            lappend held [$block findInst ${prefix}_tie$level] $tie_net($level)
+        }
+        incr group
+    }
+}
+
+# Power the spares and hold them
+# A dont_touch instance takes no new connection, so the supplies are connected first.
+global_connect
+foreach object $held {
+    $object setDoNotTouch true
+}
+puts "detail place: added $group spare groups of [expr {[llength $spare_mix] / 2}] cells, $spare_cells spares and [expr {2 * $group}] tie cells"
+
 # Estimate wires
 estimate_parasitics -placement
 

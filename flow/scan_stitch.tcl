@@ -37,8 +37,9 @@ proc clock_group {iterm} {
 # Sort scan flops into their groups
 set members [dict create 0 {} 1 {} 2 {} 3 {}]
 set orphans {}
+# Spare flops stay off the chains, with their clock pins tied.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set group [clock_group [$inst findITerm CLK]]

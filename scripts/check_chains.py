@@ -5,6 +5,7 @@ import sys
 import odb
 
 SCAN_FLOP = "sg13g2_sdfrbpq_"
+SPARE = "spare_"
 GROUP_GATE = "u_core/u_test_ctrl/u_group_gate"
 
 
@@ -95,8 +96,10 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
-    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP)}
-    print(f"check chains: {len(flops)} scan flops in the database")
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(SCAN_FLOP) and not inst.getName().startswith(SPARE)}
+    spares = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP) and inst.getName().startswith(SPARE))
+    print(f"check chains: {len(flops)} scan flops in the database, and {spares} spare flops off the chains")
     enable = pad_output(block, pads.get("scan_en", ""))
     if enable is None:
         failures.append("scan_en pad not found")

@@ -8,6 +8,7 @@ import sys
 import openroad
 
 SCAN_FLOP = "sg13g2_sdfrbpq_"
+SPARE = "spare_"
 GROUP_GATE = "u_core/u_test_ctrl/u_group_gate"
 CHAINS = 8
 GROUPS = 4
@@ -155,7 +156,8 @@ def main():
     design = openroad.Design(tech)
     design.readDb(options.db)
     block = design.getBlock()
-    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP)}
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(SCAN_FLOP) and not inst.getName().startswith(SPARE)}
     listed = sum(len(entries) for entries in chains.values())
     print(f"handoff scan: {len(flops)} scan flops in the database, {listed} on the chains", flush=True)
     if listed != len(flops):
@@ -206,7 +208,8 @@ def main():
         levels = {signal: find_one(rf"^set_case_analysis ([01]) \[get_ports {signal}\]", text, f"{signal} case values in the {mode} constraints")
                   for signal in ("test_mode", "scan_en")}
         modes[mode] = (period, levels)
-    scan_in_delay = float(find_one(r"^\s*set_input_delay -clock \$group_clock -max ([\d.]+) \[get_ports \"edge_data", shift_text, "scan input delays"))
+    scan_in_latest = float(find_one(r"^\s*set_input_delay -clock \$group_clock -max ([\d.]+) \[get_ports \"edge_data", shift_text, "scan input delays"))
+    scan_in_earliest = float(find_one(r"^\s*set_input_delay -clock \$group_clock -min ([\d.]+) \[get_ports \"edge_data", shift_text, "scan input minimum delays"))
     scan_out_delay = float(find_one(r"^\s*set_output_delay -clock \$group_clock -max ([\d.]+) \[get_ports \"dose_data", shift_text, "scan output delays"))
     strobe_delay = float(find_one(r"^set_output_delay -clock clk_core -max ([\d.]+) \$tester_outputs", capture_text, "capture output delays"))
 
@@ -278,7 +281,7 @@ def main():
         "",
         *table(stagger_rows),
         "",
-        f"  Change edge_data[c] within {scan_in_delay:g} ns after a rising edge of its group clock, which takes it at its next rising edge.",
+        f"  Change edge_data[c] {scan_in_earliest:g} to {scan_in_latest:g} ns after a rising edge of its group clock, which takes it at its next rising edge.",
         f"  Strobe dose_data[c] in the {scan_out_delay:g} ns before a rising edge of its group clock.",
         f"  The longest chain holds {longest} flops, so a full load takes {longest} pulses of each group,",
         f"  {load_cycles} clk_core cycles or {load_cycles * modes['shift'][0] / 1e3:.2f} us.",

@@ -33,6 +33,7 @@ VIEWS += [
     ("scan/test_pins.txt", "test pin map by signal, port and pad"),
     ("scan/chain_map.txt", "group, scan-in and scan-out pads, length, first and last flop of each chain"),
     ("scan/tester_setup.txt", "tester set-up for reset, shift with its group stagger, and capture"),
+    ("spares/spare_cells.txt", "spare cells for metal-only fixes, with cell, place and group"),
 ]
 for workload, text in [("func", "functional workload, from sign-off"), ("shift", "shift workload at 1.25 x its power")]:
     VIEWS.append((f"ir/{workload}/report.txt", f"IR-drop report of the {text}"))

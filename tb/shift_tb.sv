@@ -57,8 +57,8 @@ module shift_tb;
     reg scan_in [0:CHAINS-1][0:MAX_PULSES-1];
     reg scan_out [0:CHAINS-1][0:MAX_PULSES-1];
     integer pulses_done [0:GROUPS-1];
+    integer bits_driven [0:GROUPS-1];
     integer edge_number;
-    integer group;
     integer failures;
     integer mismatches;
     integer first_mismatch;
@@ -114,45 +114,64 @@ module shift_tb;
         end
     endtask
 
-    // Release reset between edges
-    // The stagger count starts at zero, so group k shifts on rising edges k+1, k+5 and so on after rst_n rises.
-    task automatic release_reset;
+    // Drive one scan input
+    task automatic drive_scan_in(input integer c, input integer p, input reg use_pattern);
+        begin
+            if (!use_pattern) begin
+                random_state = random_state ^ (random_state << 13);
+                random_state = random_state ^ (random_state >> 17);
+                random_state = random_state ^ (random_state << 5);
+                edge_data[c] = random_state[0];
+            end else if (p < pattern_bits) begin
+                edge_data[c] = scan_in[c][p];
+            end else begin
+                edge_data[c] = 1'b0;
+            end
+        end
+    endtask
+
+    // Release reset at a falling edge
+    // Every chain's first bit is set while rst_n is low, since no group edge precedes the first one. The stagger count starts at zero, so group k shifts on rising edges k+1, k+5 and so on after rst_n rises.
+    task automatic release_reset(input reg use_pattern);
         begin
             rst_n = 1'b0;
+            for (int c = 0; c < CHAINS; c++) begin
+                drive_scan_in(c, 0, use_pattern);
+            end
             repeat (4) @(negedge clk_core);
             rst_n = 1'b1;
             edge_number = 0;
             for (int g = 0; g < GROUPS; g++) begin
                 pulses_done[g] = 0;
+                bits_driven[g] = 1;
             end
         end
     endtask
 
-    // Shift one group
-    // The chain ends are read and the next scan bits driven at the falling edge before the group's rising edge.
-    task automatic shift_group_edge(input reg use_pattern);
+    // Run one core cycle of shift
+    // At the falling edge after rising edge k, the chain ends of the group that shifts on edge k+1 are read 5 ns ahead of it, and the scan inputs of the group that shifted on edge k-1 change 15 ns after it, in the middle of the input window of the shift constraints.
+    task automatic shift_cycle(input reg use_pattern);
+        integer strobed;
+        integer driven;
         integer p;
         begin
-            @(negedge clk_core);
-            group = edge_number % GROUPS;
-            p = pulses_done[group];
-            for (int c = 2 * group; c < 2 * group + 2; c++) begin
+            strobed = edge_number % GROUPS;
+            p = pulses_done[strobed];
+            for (int c = 2 * strobed; c < 2 * strobed + 2; c++) begin
                 if (p < MAX_PULSES) begin
                     scan_out[c][p] = dose_data[c];
                 end
-                if (!use_pattern) begin
-                    random_state = random_state ^ (random_state << 13);
-                    random_state = random_state ^ (random_state >> 17);
-                    random_state = random_state ^ (random_state << 5);
-                    edge_data[c] = random_state[0];
-                end else if (p < pattern_bits) begin
-                    edge_data[c] = scan_in[c][p];
-                end else begin
-                    edge_data[c] = 1'b0;
-                end
             end
-            pulses_done[group] = p + 1;
+            pulses_done[strobed] = p + 1;
+            if (edge_number >= 2) begin
+                driven = (edge_number - 2) % GROUPS;
+                for (int c = 2 * driven; c < 2 * driven + 2; c++) begin
+                    drive_scan_in(c, bits_driven[driven], use_pattern);
+                end
+                bits_driven[driven] = bits_driven[driven] + 1;
+            end
             edge_number = edge_number + 1;
+            @(negedge clk_core);
         end
     endtask
 
@@ -209,11 +228,11 @@ module shift_tb;
         end
         random_state = 32'h2545_F491 ^ seed;
         read_lengths;
-        release_reset;
 
         if (!random_mode) begin
             // Flush the marker sequences
             build_patterns;
+            release_reset(1'b1);
             group_pulses = longest + pattern_bits + 1;
             if (group_pulses > MAX_PULSES) begin
                 $display("chains too long for the record, %0d pulses needed", group_pulses);
@@ -222,7 +241,7 @@ module shift_tb;
             end
             $display("shifting %0d bits through each chain, %0d pulses per group", pattern_bits, group_pulses);
             for (int e = 0; e < GROUPS * group_pulses; e++) begin
-                shift_group_edge(1'b1);
+                shift_cycle(1'b1);
                 if (e % 1024 == 1023) begin
                     $display("  %0d of %0d core edges", e + 1, GROUPS * group_pulses);
                 end
@@ -244,16 +263,17 @@ module shift_tb;
             if (!$value$plusargs("vcd=%s", vcd_file)) begin
                 vcd_file = "shift_activity.vcd";
             end
+            release_reset(1'b0);
             $display("loading random data for %0d pulses per group", warmup_pulses);
             for (int e = 0; e < GROUPS * warmup_pulses; e++) begin
-                shift_group_edge(1'b0);
+                shift_cycle(1'b0);
             end
             $display("recording %0d core cycles of random shift to %0s", random_cycles, vcd_file);
             $dumpfile(vcd_file);
             $dumpvars(0, dut);
             started_ns = $time;
             for (int e = 0; e < random_cycles; e++) begin
-                shift_group_edge(1'b0);
+                shift_cycle(1'b0);
                 if (e % 1024 == 1023) begin
                     $display("  %0d of %0d core cycles", e + 1, random_cycles);
                 end
