@@ -136,9 +136,10 @@ proc clock_group {iterm} {
 }
 
 # Count scan flops per group clock
+# Spare flops have their clock pins tied and belong to no group.
 set groups [dict create 0 0 1 0 2 0 3 0 none 0]
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict incr groups [clock_group [$inst findITerm CLK]]
     }
 }
