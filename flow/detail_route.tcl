@@ -12,16 +12,8 @@ set route_args [list -output_drc build/briar_vrc/logs/8_route_drc.rpt -verbose 1
 detailed_route {*}$route_args
 
 # Repair antennas left by routing
-# Stop after three rounds, because each one reruns the router's first passes on the whole chip.
-for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
-    if {$antenna_nets == 0} {
-        break
-    }
-    puts "detail route: antenna round $round, $antenna_nets nets"
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route {*}$route_args
-}
+# A placement with spare cells left one net after three rounds of repair_antennas, so this stage escalates to diodes at the reported pins as the ECO reroutes do.
+repair_antenna_rounds "detail route" $route_args
 
 # Fill empty sites
 # Decap cells are left out because they break Metal1 spacing (M1.b) beside routed wires.

@@ -190,19 +190,9 @@ proc compare_iterm_names {first second} {
     return [string compare $first_name $second_name]
 }
 
-# Reroute a repaired database
-# The session must have opened the routing with global_route -start_incremental before its edits.
-proc reroute_repairs {label drc_report} {
-    detailed_placement
-    check_placement
-    global_connect
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    global_route -end_incremental
-    set route_args [list -output_drc $drc_report -verbose 1]
-    detailed_route {*}$route_args
-
-    # Repair antennas left by rerouting
-    # repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
+# Repair antennas on the detailed routes
+# repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
+proc repair_antenna_rounds {label route_args} {
     set tag [regsub -all {[^A-Za-z0-9]+} $label _]
     set reported_nets {}
     for {set round 1} {$round <= 6} {incr round} {
@@ -260,6 +250,21 @@ proc reroute_repairs {label drc_report} {
         }
         detailed_route {*}$route_args
     }
+}
+
+# Reroute a repaired database
+# The session must have opened the routing with global_route -start_incremental before its edits.
+proc reroute_repairs {label drc_report} {
+    detailed_placement
+    check_placement
+    global_connect
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    global_route -end_incremental
+    set route_args [list -output_drc $drc_report -verbose 1]
+    detailed_route {*}$route_args
+
+    # Repair antennas left by rerouting
+    repair_antenna_rounds $label $route_args
 
     # Fill empty sites again
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
