@@ -190,6 +190,96 @@ proc compare_iterm_names {first second} {
     return [string compare $first_name $second_name]
 }
 
+# Write plain line ends on rule wires
+# The router reads a wire back at its layer's own width but keeps an explicit line-end extension, so the clock trunk's double-width Metal4 reads as 0.2 um wide with 0.2 um ends. At a jog that leaves a notch, which the router marks as a spacing error of the trunk with itself. It then reroutes a piece of the trunk and writes the segment that meets an old line end without its far point, which left clock_trunk_1 open in runs full24 and full25. Under the rule a plain point gets the same extension, so the shapes are unchanged.
+proc plain_rule_ends {label} {
+    set rewritten 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+            continue
+        }
+
+        # Read the patch rectangles
+        # The Tcl decoder returns no rectangle, so the offsets come from the wire's own words (opcode 14 and the three operands after it).
+        set rects {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 0x1f) == 14} {
+                lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+            }
+        }
+
+        # Read the wire
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set steps {}
+        set plain 0
+        set half_width -1
+        set readable 1
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH} {
+                lappend steps [list path [$decoder getLayer] [$decoder getWireType] NULL]
+                set half_width -1
+            } elseif {$op == $odb::dbWireDecoder_RULE} {
+                set rule [$decoder getRule]
+                lset steps end 3 $rule
+                set half_width [expr {[$rule getWidth] / 2}]
+            } elseif {$op == $odb::dbWireDecoder_POINT} {
+                lappend steps [list point {*}[$decoder getPoint]]
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y extension
+                if {$extension == $half_width} {
+                    lappend steps [list point $x $y]
+                    incr plain
+                } else {
+                    lappend steps [list point $x $y $extension]
+                }
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                lappend steps [list tech_via [$decoder getTechVia]]
+            } elseif {$op == $odb::dbWireDecoder_VIA} {
+                lappend steps [list via [$decoder getVia]]
+            } elseif {$op == $odb::dbWireDecoder_RECT} {
+                lappend steps [list rect {*}[lindex $rects 0]]
+                set rects [lrange $rects 1 end]
+            } else {
+                set readable 0
+                break
+            }
+        }
+        if {!$readable} {
+            puts "$label: wire of [$net getName] kept as it is, it has decoder step $op"
+            continue
+        }
+        if {$plain == 0} {
+            continue
+        }
+
+        # Write it again
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        foreach step $steps {
+            set values [lrange $step 1 end]
+            switch [lindex $step 0] {
+                path {
+                    lassign $values layer type rule
+                    if {$rule eq "NULL"} {
+                        $encoder newPath $layer $type
+                    } else {
+                        $encoder newPath $layer $type $rule
+                    }
+                }
+                point { $encoder addPoint {*}$values }
+                tech_via { $encoder addTechVia {*}$values }
+                via { $encoder addVia {*}$values }
+                rect { $encoder addRect {*}$values }
+            }
+        }
+        $encoder end
+        incr rewritten
+    }
+    puts "$label: wrote plain line ends on $rewritten rule wires"
+}
+
 # Repair antennas on the detailed routes
 # repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
 proc repair_antenna_rounds {label route_args} {
@@ -248,6 +338,7 @@ proc repair_antenna_rounds {label route_args} {
         } else {
             repair_antennas sg13g2_antennanp -ratio_margin 30
         }
+        plain_rule_ends $label
         detailed_route {*}$route_args
     }
 }
@@ -261,6 +352,7 @@ proc reroute_repairs {label drc_report} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     global_route -end_incremental
     set route_args [list -output_drc $drc_report -verbose 1]
+    plain_rule_ends $label
     detailed_route {*}$route_args
 
     # Repair antennas left by rerouting

@@ -15,7 +15,7 @@ proc list_open_nets {database label} {
 }
 
 # Clear the wires of open nets for rerouting
-# An ECO reroute once left a clock trunk net open without a router error: legalization moved cells under its wire and the router dropped part of it. Its wire is destroyed inside the session's incremental global route, so that both routers route it whole.
+# An ECO reroute once left a clock trunk net open without a router error, when the router wrote a rerouted Metal4 segment of it without its far point (see plain_rule_ends). Its wire is destroyed inside the session's incremental global route, so that both routers route it whole.
 proc clear_open_nets {open_nets} {
     foreach net_name $open_nets {
         set net [[ord::get_db_block] findNet $net_name]
