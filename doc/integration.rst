@@ -204,7 +204,7 @@ first and last flop.
    =======  =============================================================================
    reset    pulse rst_n low for at least 20 ns, then hold it high for the whole test
    shift    test_mode 1, scan_en 1, clk_core at 100 MHz, so each group shifts at
-            25 MHz. Change a chain's scan-in bit 0 to 8 ns after its group's clk_core
+            25 MHz. Change a chain's scan-in bit 10 to 20 ns after its group's clk_core
             edge, and strobe its scan-out bit within the 8 ns before the group's next
             edge.
    capture  test_mode 1, scan_en 0, clk_core at 25 MHz, every group on every edge.
@@ -225,6 +225,19 @@ crossings are scan flops on the chains.
 The SRAMs are disabled in test mode and their BIST pins are tied off. To
 time test-mode paths, use the netlist, the SPEF and the shift and capture
 SDC.
+
+Spare cells
+===========
+
+The chip carries groups of spare gates and a spare scan flop for a logic
+fix in the metal masks alone. The Spare cells section of the specification
+gives their mix, rules and names, and ``spares/spare_cells.txt`` among the
+hand-off views lists every one with its group, cell and place. Every spare
+input is tied to its group's tie cells, and every output is open. To use a
+spare, disconnect the inputs that the fix needs from the tie net, connect
+them and the output to the nets of the fix, and reroute the changed nets. A
+spare flop's clock pin is tied low, so it must be joined to a clock net of
+its domain, and its scan pins stay tied, which keeps it off the chains.
 
 Hand-off views
 ==============
@@ -254,6 +267,7 @@ with a manifest that names every file. Once ``make signoff`` has run,
    ``scan/chain_map.txt``                per chain its group, scan-in and scan-out pads, length,
                                          first and last flop, in shift order
    ``scan/tester_setup.txt``             the tester's set-up for shift and capture
+   ``spares/spare_cells.txt``            every spare and tie cell with its group, cell and place
    ``ir/func/report.txt``,               IR-drop reports per rail (worst drop, its place, power,
    ``ir/shift/report.txt``               scaling, limit and activity source)
    ``ir/*/VDD_drop.png``,                drop maps of both rails for each workload

@@ -494,7 +494,8 @@ Scan
 
 There are 8 chains in 4 groups. Chain ``c`` belongs to group ``c / 2``
 (integer division), shifts in on edge_data[c] and out on dose_data[c]. The
-two stagger counter flops are the only flops left out of the chains. Scan
+two stagger counter flops and the spare flops (see Spare cells) are the only
+flops left out of the chains. Scan
 replacement and stitching run on the placed design and order each chain by
 location. A chain never ends on the first stage of a synchronizer, to keep
 that stage's output net short and its resolution time intact.
@@ -715,6 +716,47 @@ narrower than asked (39.2 um between u_ael_a and u_ael_b).
 sort_array sits in the centre south. This keeps sort_array and the row
 buffers within about 1.2 mm of the clock pad.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix after tape-out be made in the metal masks
+alone. They are placed in groups after global placement, on a grid of
+200 um tiles over the core:
+
+* a tile that holds 100 or more logic cells gets one group, at the logic
+  cell nearest the tile's centre,
+* a tile in which the intersection, sorter, span, row buffer and ingest
+  units hold 1,200 or more cells gets two groups, at the logic cells nearest
+  its two quarter points,
+* no group lies under a macro or its halo, where the rows are cut.
+
+.. table:: Spare group
+
+   ================  =====  ===================================================
+   cell              count  instance names
+   ================  =====  ===================================================
+   sg13g2_nand2_2    2      spare_g<NN>_nand2_0, spare_g<NN>_nand2_1
+   sg13g2_nor2_2     2      spare_g<NN>_nor2_0, spare_g<NN>_nor2_1
+   sg13g2_inv_4      2      spare_g<NN>_inv_0, spare_g<NN>_inv_1
+   sg13g2_mux2_2     1      spare_g<NN>_mux2
+   sg13g2_xor2_1     1      spare_g<NN>_xor2
+   sg13g2_a21o_2     1      spare_g<NN>_a21o (AND-OR)
+   sg13g2_buf_4      1      spare_g<NN>_buf
+   sg13g2_sdfrbpq_1  1      spare_g<NN>_flop (the scan flop of the chains)
+   sg13g2_tielo      1      spare_g<NN>_tielo, driving net spare_g<NN>_tie_lo
+   sg13g2_tiehi      1      spare_g<NN>_tiehi, driving net spare_g<NN>_tie_hi
+   ================  =====  ===================================================
+
+NN numbers the groups from 00 in the order of their tiles, column by column
+from the southwest. Every input of a group is on its tie net: the flop's
+active-low reset on spare_g<NN>_tie_hi and all other inputs, the flop's
+clock among them, on spare_g<NN>_tie_lo. Outputs are open. The flop thus
+loads no clock net and stays off the chains. Every spare and tie cell but the
+flop is dont_touch, so no repair sizes, buffers or removes it. The flop is
+left free of dont_touch, because the tree builder stops on a dont_touch flop.
+Spares count in the cell count, the cell area and the utilization. The
+hand-off views list every spare with its cell, place and group.
+
 Clock tree
 ----------
 
@@ -805,8 +847,14 @@ An output pad takes about 4.3 ns into 10 pF at the slow corner. Hold
 buffers must stay under 8% of the standard-cell area.
 
 In shift mode the scan inputs edge_data[7:0] and scan outputs
-dose_data[7:0] are timed against their group's shift clock with 8 ns of
-input and output delay. In capture mode the tester applies the inputs long
+dose_data[7:0] are timed against their group's shift clock. The tester
+changes a scan input 10 to 20 ns after its group's clk_core edge, in the
+middle of the group's 40 ns period, and strobes a scan output in the 8 ns
+before the group's next edge (output delay 8 ns, minimum 0). The input window
+is placed away from the edge because the group clock reaches the chain heads
+3.2 to 3.35 ns after it. A window opening at the edge left each head's hold
+to about 3.4 ns of delay cells at the fast corner, and those cells are
+limited by the func bound on the same pins. In capture mode the tester applies the inputs long
 before the capture edge, so they are only bounded at 8.695 ns, and it strobes
 every output 8 ns before the next 40 ns clk_core edge.
 
