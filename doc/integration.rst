@@ -16,6 +16,12 @@ its release bars both ended SIGNOFF PASS. The layout is release 1.0's
 figures of release 1.0 stand. They are collected under Figures of release
 1.1 and Limitations.
 
+The flow at commit ``5ec9cf5`` prepares release 1.2, whose full run has not
+ended. Two items below come with it and are not in the release 1.1 layout:
+the spare cells, and the tester's scan-in window of 10 to 20 ns after the
+group edge. Release 1.1 was signed off with its scan inputs changing 0 to
+8 ns after the group edge, which its own SDC and tester set-up give.
+
 Die and pads
 ============
 
@@ -229,8 +235,8 @@ SDC.
 Spare cells
 ===========
 
-The chip carries groups of spare gates and a spare scan flop for a logic
-fix in the metal masks alone. The Spare cells section of the specification
+From release 1.2 on, the chip carries groups of spare gates and a spare
+scan flop for a logic fix in the metal masks alone. The Spare cells section of the specification
 gives their mix, rules and names, and ``spares/spare_cells.txt`` among the
 hand-off views lists every one with its group, cell and place. Every spare
 input is tied to its group's tie cells, and every output is open. To use a
