@@ -99,9 +99,28 @@ net stays whole::
     PASS  parasitics   3 of 3 items passed, 69 s
     eco2: 8_eco.odb has 0 open nets
 
-The second round took four or more antenna rounds in t12, each rerouting
-after its diodes had been legalized. One round started the router at 6,174
-markers and took 12 iterations. At 18:57 the round had not ended.
+The second round did not converge on antennas in t12. Each of its rounds
+added diodes, legalized them and rerouted, and each reroute left other nets
+of u_intersect and the segment store's read data failing::
+
+    eco2: antenna round 1, 12 nets: ...
+    eco2: antenna round 2, 4 nets: net865 at u_core/u_seg_lo/u_macro/A_BIST_BM[1], ...
+    eco2: antenna round 3, 3 nets: u_core/seg_wmask\[80\] at u_core/u_seg_hi/wire3063/A, ...
+    eco2: antenna round 4, 3 nets: u_core/seg_rdata\[80\] at u_core/u_intersect/_1573_/B_N, ...
+    eco2: antenna round 5, 6 nets: u_core/seg_rdata\[78\] at u_core/u_intersect/_1571_/B_N, ...
+
+The legalization after the diodes of rounds 2 and 3 moved some cell by up to
+512 um (``max displacement 511.7 u``, ``475.3 u``), and the reroutes began at
+5,703 and 6,174 markers and took 10 and 12 iterations, 15 to 25 minutes
+each. Release 1.1's second round had needed one antenna round.
+
+A diode at a memory pin is created at the memory's origin and left to the
+legalizer, so one change was tried on a copy of t12's 8_eco: each diode
+created at its pin instead. The round-2 legalization still moved a cell by
+490.7 um, the reroute began at 5,678 markers, and round 3 again reported
+three nets (seg_rdata[78], two nets of u_intersect). The change was not
+kept. The cell that the legalizer moves so far has not been found, and the
+cause of the rounds' new failures is open.
 
 Not yet run: the hold sessions, the finish stage, the GDS, sign-off, the
 shift simulation and shift IR of the final netlist, and the release bars.
