@@ -45,5 +45,5 @@ row comes from the sign-off run with extracted parasitics.
    "full24r, hold sessions of 91f4ffc on full24's second ECO round", "91f4ffc, resumed from full24's second ECO round", "GDS, full sign-off (FAIL: record, excepted_endpoints; OPEN: routing), then --record", +0.207, 0, +0.021, 0, 0, "651,923", signoff_09.rst
    "full25, release 1.0 from an empty build", f781ccf, "GDS, full sign-off (OPEN: routing tool row), then --record and --release (FAIL: routing tool row)", +0.207, 0, +0.021, 0, 0, "651,923", signoff_10.rst
    "full26, release 1.1 from an empty build, routing limit on the supply layer", 29fe581, "GDS, full sign-off (PASS), then --release (PASS); final DEF and netlist equal to full25", +0.207, 0, +0.021, 0, 0, "651,923", signoff_11.rst
-   "t12, trial of spare cells and the scan-in window", "56cfc18 (flow as at 5ec9cf5 from the route on)", "routing stage: stopped, one antenna net after three rounds; run again from the global route with escalating rounds, then second ECO round: five antenna rounds without converging", "+0.02 (global route)", 0, "+0.05 (global route)", 0, "0 (routed)", n/a, route_02.rst
+   "t12, trial of spare cells and the scan-in window", "56cfc18 (flow as at 5ec9cf5 from the route on)", "routing stage: stopped, one antenna net after three rounds; run again from the global route with escalating rounds, then second ECO round: stopped with 4 antenna nets after six checks", "+0.02 (global route)", 0, "+0.05 (global route)", 0, "0 (routed)", n/a, route_02.rst
    "full27, release 1.2 from an empty build", 5ec9cf5, "second ECO round: stopped before its verdict (the session's time); routed DEF equal to t12", "-1.42 (routed, before the ECO)", n/a, n/a, 0, "0 (routed)", n/a, signoff_12.rst

@@ -108,6 +108,11 @@ of u_intersect and the segment store's read data failing::
     eco2: antenna round 3, 3 nets: u_core/seg_wmask\[80\] at u_core/u_seg_hi/wire3063/A, ...
     eco2: antenna round 4, 3 nets: u_core/seg_rdata\[80\] at u_core/u_intersect/_1573_/B_N, ...
     eco2: antenna round 5, 6 nets: u_core/seg_rdata\[78\] at u_core/u_intersect/_1571_/B_N, ...
+    eco2: antenna round 6, 4 nets: u_core/ing_seg_wdata\[13\] at u_core/u_intersect/hold6352/A, ...
+    eco2: 0 violations, 4 antenna nets
+    Error: eco.tcl, 161 eco2: routing or antenna faults remain
+
+The stage stopped there at 20:05, so t12 has no second-round database.
 
 The legalization after the diodes of rounds 2 and 3 moved some cell by up to
 512 um (``max displacement 511.7 u``, ``475.3 u``), and the reroutes began at
