@@ -112,7 +112,7 @@ of u_intersect and the segment store's read data failing::
     eco2: 0 violations, 4 antenna nets
     Error: eco.tcl, 161 eco2: routing or antenna faults remain
 
-The stage stopped there at 20:05, so t12 has no second-round database.
+The stage stopped there at 20:03, so t12 has no second-round database.
 
 The legalization after the diodes of rounds 2 and 3 moved some cell by up to
 512 um (``max displacement 511.7 u``, ``475.3 u``), and the reroutes began at
