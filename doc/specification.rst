@@ -721,14 +721,21 @@ Spare cells
 
 Spare cells let a logic fix after tape-out be made in the metal masks
 alone. They are placed in groups after global placement, on a grid of
-200 um tiles over the core:
+160 um tiles over the core:
 
-* a tile that holds 100 or more logic cells gets one group, at the logic
+* a tile that holds 64 or more logic cells gets one group, at the logic
   cell nearest the tile's centre,
 * a tile in which the intersection, sorter, span, row buffer and ingest
-  units hold 1,200 or more cells gets two groups, at the logic cells nearest
+  units hold 768 or more cells gets two groups, at the logic cells nearest
   its two quarter points,
-* no group lies under a macro or its halo, where the rows are cut.
+* a group takes only the place of a logic cell 50 um or more from every
+  memory, so none lies under a macro or its halo, where the rows are cut,
+  nor in a channel between two memories (39 to 98 um wide), whose rows the
+  memories' interface logic fills to about 87%; an ECO's buffers there need
+  that room,
+* a tile with no such cell gets no group.
+
+The spare gates and flops come to about 1.9% of the other standard cells.
 
 .. table:: Spare group
 

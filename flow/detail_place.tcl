@@ -47,10 +47,32 @@ foreach inst [$block getInsts] {
 puts "detail place: moved $moved read flops to their memory pins"
 
 # Add spare cell groups
-# Each 200 um tile of the core that holds 100 logic cells or more gets a group at the logic cell nearest its centre, and a tile of the intersection, sorter, span, row buffer or ingest units with 1,200 or more gets a second group, the two at the tile's quarter points. The groups go in before the repair, so every later stage legalizes round them, and each keeps its tie cells beside it.
+# Each 160 um tile of the core that holds 64 logic cells or more gets a group at the logic cell nearest its centre, and a tile of the intersection, sorter, span, row buffer or ingest units with 768 or more gets a second group, the two at the tile's quarter points. The groups go in before the repair, so every later stage legalizes round them, and each keeps its tie cells beside it.
+# The tile was 200 um (100 and 1,200 cells) until the groups were kept out of the memory channels below; that dropped 10 of 53 groups in trial t12's placement, and spare gates and flops would have been 1.2% of the other standard cells. 160 um tiles, with both counts scaled to the tile's area, place 67 groups on the same placement, about 1.9%.
 set dbu [$block getDbUnitsPerMicron]
+
+# Keep the groups out of the channels between memories
+# The channels between memories (39 to 98 um wide) hold the memories' interface logic, and in trial t12 the rows of the channel between u_seg_hi and u_seg_lo were 89.7% full with two spare groups in it, against 87.4% in run full25 without spares. The second ECO round's buffers there then made the legalizer push 363 cells, tie cells of the memories among them, up to 362 um out of the channel, and the reroute left antenna nets through six rounds. A group therefore takes only the place of a logic cell 50 um or more from every memory, which no point of a channel up to 100 um wide is.
+set memory_clearance [expr {round(50.0 * $dbu)}]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend memory_boxes [list [expr {[$box xMin] - $memory_clearance}] [expr {[$box yMin] - $memory_clearance}] \
+            [expr {[$box xMax] + $memory_clearance}] [expr {[$box yMax] + $memory_clearance}]]
+    }
+}
+proc clear_of_memories {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
 set core [$block getCoreArea]
-set tile [expr {round(200.0 * $dbu)}]
+set tile [expr {round(160.0 * $dbu)}]
 set dense_units {u_intersect u_sort_array u_span_fill u_row_buffers u_ingest}
 set tiles [dict create]
 foreach inst [$block getInsts] {
@@ -72,7 +94,7 @@ set spare_cells 0
 set held {}
 foreach key [lsort -dictionary [dict keys $tiles]] {
     set members [dict get $tiles $key]
-    if {[llength $members] < 100} {
+    if {[llength $members] < 64} {
         continue
     }
     set dense 0
@@ -84,7 +106,7 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     lassign $key column row
     set centre_x [expr {[$core xMin] + $column * $tile + $tile / 2}]
     set centre_y [expr {[$core yMin] + $row * $tile + $tile / 2}]
-    if {$dense >= 1200} {
+    if {$dense >= 768} {
         set anchors [list [list [expr {$centre_x - $tile / 4}] $centre_y] [list [expr {$centre_x + $tile / 4}] $centre_y]]
     } else {
         set anchors [list [list $centre_x $centre_y]]
@@ -92,15 +114,22 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     foreach anchor $anchors {
         lassign $anchor anchor_x anchor_y
 
-        # Take the nearest logic cell's place
+        # Take the nearest logic cell's place clear of the memories
         set best ""
         foreach inst $members {
             lassign [$inst getLocation] x y
+            if {![clear_of_memories $x $y $memory_boxes]} {
+                continue
+            }
             set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
                 lassign [list $x $y] place_x place_y
             }
+        }
+        if {$best eq ""} {
+            puts "detail place: tile $key has no logic cell clear of the memories, no spare group at [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]"
+            continue
         }
         set prefix [format spare_g%02d $group]
 

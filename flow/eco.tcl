@@ -6,6 +6,7 @@ set input_stage $::env(ECO_INPUT)
 set output_stage $::env(ECO_OUTPUT)
 set label [string map {8_ ""} $output_stage]
 load_stage $input_stage.odb
+record_placement
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -10,6 +10,7 @@ set label "eco $mode fast"
 # Load one mode at the fast corner alone
 # With both corners loaded a divided or forwarded clock takes the slow corner's latency at the fast one, while sign-off times one corner at a time.
 load_stage $input_stage.odb fast constraints/$mode.sdc
+record_placement
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -280,6 +280,39 @@ proc plain_rule_ends {label} {
     puts "$label: wrote plain line ends on $rewritten rule wires"
 }
 
+# Record the routed placement
+# An ECO legalizes only the cells that it adds, resizes or moves. In trial t12 the second ECO round inserted 9 buffers and 1 hold cell and resized 8 cells in the channel between u_seg_hi and u_seg_lo, and the legalizer, free to move every cell, pushed 363 cells, unchanged tie cells and gates among them, up to 362 um; the reroute began at 4,763 markers and left antenna nets through six rounds. Held in place on a copy of the same database, only 15 cells moved.
+proc record_placement {} {
+    set ::recorded_placement [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::recorded_placement [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+}
+
+# Legalize the changed cells
+# Cells whose master and place are as recorded are locked for the legalizer and placed again after it. A stage that recorded nothing legalizes every cell.
+proc legalize_changed {label} {
+    if {![info exists ::recorded_placement]} {
+        detailed_placement
+        return
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::recorded_placement [$inst getName]]} {
+            continue
+        }
+        if {[dict get $::recorded_placement [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "$label: legalized with [llength $held] unchanged cells held in place"
+}
+
 # Repair antennas on the detailed routes
 # repair_antennas judges the global route, and in a repeat run with the ECO buffers in another order one net kept its violation on the detailed wires through three rounds of one diode each. From the second round on, each pin that the detailed check still reports also gets two diodes of its own beside its cell.
 proc repair_antenna_rounds {label route_args} {
@@ -331,7 +364,7 @@ proc repair_antenna_rounds {label route_args} {
                     add_diode_beside $net_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ${tag}_antenna_diode$index
                 }
             }
-            detailed_placement
+            legalize_changed $label
             check_placement
             global_connect
             global_route -end_incremental
@@ -346,7 +379,7 @@ proc repair_antenna_rounds {label route_args} {
 # Reroute a repaired database
 # The session must have opened the routing with global_route -start_incremental before its edits.
 proc reroute_repairs {label drc_report} {
-    detailed_placement
+    legalize_changed $label
     check_placement
     global_connect
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
