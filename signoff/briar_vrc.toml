@@ -53,10 +53,17 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Scan ports in shift, timed against their group clocks
+# The tester drives each scan input 10 to 20 ns after its group's clk_core
+# edge, in the middle of the 40 ns shift period (the specification's tester
+# set-up), and strobes each scan output within 8 ns of the edge
 [[timing.port]]
-name = ["edge_data", "dose_data"]
+name = ["edge_data"]
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [10.0, 20.0]
+
+[[timing.port]]
+name = ["dose_data"]
+modes = ["shift"]
 output_ns = [0.0, 8.0]
 
 # Output pads into the 10 pF board load
