@@ -9,18 +9,16 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.1, commit ``29fe581``, built by run full26 from a clean
+This is release 1.2, commit ``4cad8c9``, built by run full30 from a clean
 checkout with an empty build folder. The chip is signed off: sign-off and
-its release bars both ended SIGNOFF PASS. The layout is release 1.0's
-(commit ``f781ccf``, run full25), written again byte for byte, so the
-figures of release 1.0 stand. They are collected under Figures of release
-1.1 and Limitations.
+its release bars both ended SIGNOFF PASS. Its figures are collected under
+Figures of release 1.2 and Limitations.
 
-The flow at commit ``5ec9cf5`` prepares release 1.2, whose full run has not
-ended. Two items below come with it and are not in the release 1.1 layout:
-the spare cells, and the tester's scan-in window of 10 to 20 ns after the
-group edge. Release 1.1 was signed off with its scan inputs changing 0 to
-8 ns after the group edge, which its own SDC and tester set-up give.
+Release 1.2 changes the layout of release 1.1 (commit ``29fe581``) on the
+same RTL: it adds the spare cells below, and the tester now changes the
+scan inputs 10 to 20 ns after the group edge instead of 0 to 8 ns (see the
+tester set-up). A tester program written for release 1.1 must move its scan
+input drive time.
 
 Die and pads
 ============
@@ -69,7 +67,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.1. Both rest on Liberty power tables and
+are in Figures of release 1.2. Both rest on Liberty power tables and
 simulated activity.
 
 Clocks
@@ -235,8 +233,10 @@ SDC.
 Spare cells
 ===========
 
-From release 1.2 on, the chip carries groups of spare gates and a spare
-scan flop for a logic fix in the metal masks alone. The Spare cells section of the specification
+From release 1.2 on, the chip carries 67 groups of spare gates and a spare
+scan flop each, 737 spare gates and flops with 134 tie cells, for a logic
+fix in the metal masks alone. No group lies within 50 um of a memory, so
+the channels between memories hold none. The Spare cells section of the specification
 gives their mix, rules and names, and ``spares/spare_cells.txt`` among the
 hand-off views lists every one with its group, cell and place. Every spare
 input is tied to its group's tie cells, and every output is open. To use a
@@ -292,32 +292,36 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.1
+Figures of release 1.2
 ======================
 
-The figures below come from run full26, ``make signoff`` from a clean
-checkout of commit ``29fe581`` with an empty build folder, with extracted
-parasitics. They are the same as run full25's (release 1.0).
+The figures below come from run full30, ``make signoff`` from a clean
+checkout of commit ``4cad8c9`` with an empty build folder, with extracted
+parasitics.
 
-.. table:: Figures of release 1.1 (run full26)
+.. table:: Figures of release 1.2 (run full30)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
    ==============================================  ========================================  ==================
-   setup slack, func, slow, typical and fast       +0.207, +1.744, +2.605 ns                 0 or more
-   hold slack, func, slow, typical and fast        +0.211, +0.127, +0.060 ns                 0 or more
-   setup slack, shift and capture, slow            +0.746 ns (rst_n bound to span_fill)      0 or more
-   hold slack, shift and capture, fast             +0.021 ns (chain 7 head, from             0 or more
-                                                   edge_data[7]), +0.053 ns
-   clk_core insertion and skew, func               3.350 ns, 0.468 ns                        3.5 ns, 0.6 ns
-   shift groups 0 to 3, skew                       0.251, 0.468, 0.227, 0.323 ns             0.6 ns
-   power, functional workload, slow                24.94 mW (bench workload run)
-   power, shift workload, slow                     30.34 mW (gate-level shift with random
+   setup slack, func, slow, typical and fast       +0.328, +3.043, +3.455 ns                 0 or more
+   hold slack, func, slow, typical and fast        +0.221, +0.117, +0.052 ns                 0 or more
+   setup slack, shift and capture, slow            +0.646 ns (rst_n bound to span_fill)      0 or more
+   hold slack, shift and capture, fast             +0.040 ns (chain link from                0 or more
+                                                   edge_data_q[13] to seg_remaining[1])
+   hold slack of the scan-in paths, shift, fast    9.381 ns (chain 2) to 10.524 ns           0 or more
+                                                   (chain 0)
+   clk_core insertion and skew, func               3.372 ns, 0.452 ns                        3.5 ns, 0.6 ns
+   shift groups 0 to 3, skew                       0.288, 0.452, 0.194, 0.346 ns             0.6 ns
+   power, functional workload, slow                24.92 mW (bench workload run)
+   power, shift workload, slow                     30.36 mW (gate-level shift with random
                                                    data)
-   static IR drop, functional workload             0.127% at 24.94 mW                        1.6% at its power
-   static IR drop, shift workload                  0.182% VDD, 0.121% VSS at 1.25 x          2% at 1.25 x power
-                                                   30.34 mW
+   static IR drop, functional workload             0.138% at 24.92 mW                        1.6% at its power
+   static IR drop, shift workload                  0.145% VDD, 0.120% VSS at 1.25 x          2% at 1.25 x power
+                                                   30.36 mW
    chain lengths                                   575 to 591 flops (2.8%)                   within 5%
+   spare gates and flops                           737 in 67 groups, 1.88% of the other
+                                                   standard cells
    full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
    shift simulation of the netlist                 8 of 8 chains pass                        every chain
    DRC, LVS                                        0 markers, pass                           no marker
@@ -326,7 +330,7 @@ parasitics. They are the same as run full25's (release 1.0).
 Limitations
 ===========
 
-The figures here are from run full26 (release 1.1, commit ``29fe581``)
+The figures here are from run full30 (release 1.2, commit ``4cad8c9``)
 unless an item names another run.
 
 * The rule that signals route on Metal1 to Metal5 is held by the project's
@@ -334,25 +338,20 @@ unless an item names another run.
   check counts the bond pads' TopMetal2 pins with the signal nets. The route
   layer check reads every wire and via of the final DEF's signal nets and
   found none above Metal5.
-* Shift hold at chain 7's first flop, fed from edge_data[7], holds
-  +0.021 ns at the fast corner, the chip's thinnest margin. The same pin ends
-  a func scan-in path that the edge-to-core bound times, so its delay is
-  limited by func setup. Keep the tester's scan inputs within the shift
-  window of the specification.
-* spi_sclk's skew, 0.539 ns, is the closest to the 0.6 ns limit.
+* Shift and capture hold at the fast corner is +0.040 ns on a chain link
+  inside shift group 0, the chip's thinnest margin. Keep the tester's scan
+  inputs within the shift window of the specification, 10 to 20 ns after the
+  group edge; the scan-in paths themselves hold by 9.4 ns or more there.
+* spi_sclk's skew, 0.540 ns, is the closest to the 0.6 ns limit.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. Run full26's own sign-off ran
+  DRC rules on a chip of over 10,000 cells. Run full30's own sign-off ran
   them and found no marker.
-* The first round of the routed-database ECO leaves the clk_core trunk net
-  clock_trunk_1 partly unrouted, and the second round reroutes it. That
-  round's clock balance reads the trunk segment without parasitics, and the
-  segment is common to every clk_core sink. The final database has
-  parasitics on every net.
-* The chip has no spare cells, so a logic fix after tape-out would need new
-  base layers.
+* The spare groups stay 50 um or more from every memory, so a fix to the
+  logic in the channel between u_seg_hi and u_seg_lo takes spares from
+  outside it, up to about 0.6 mm away at the channel's west end.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
-  trunk measures 0.31 ns/mm on extracted wires against the plan's
+  trunk measures 0.32 ns/mm on extracted wires against the plan's
   0.4 ns/mm. Holding the clock nets to Metal4 and Metal5 was tried in runs
   full10 and full11. With double width and spacing two trunk nets stayed
   open, and at the default width the trunk measured the same rate, setup

@@ -93,5 +93,14 @@ The session wrote::
     eco2: 0 violations, 0 antenna nets
 
 That limit buffer moved 194 um because the channel had no free site near
-its driver, which is the room that the second fix gives back. Both fixes
-together are judged by the release run (``runs/signoff_12.rst``).
+its driver, which is the room that the second fix gives back.
+
+Both fixes together, in runs full28 and full30 (``runs/signoff_13.rst``),
+which wrote the same layout: the first round needed two antenna rounds
+(28 nets, then 2, then none), and the second round none::
+
+    eco2: legalized with 40241 unchanged cells held in place
+    eco2: 0 violations, 0 antenna nets
+
+Its legalization moved no cell by more than 56.4 um (``max displacement
+56.4 u``), against 361.7 um in t12.

@@ -47,3 +47,8 @@ row comes from the sign-off run with extracted parasitics.
    "full26, release 1.1 from an empty build, routing limit on the supply layer", 29fe581, "GDS, full sign-off (PASS), then --release (PASS); final DEF and netlist equal to full25", +0.207, 0, +0.021, 0, 0, "651,923", signoff_11.rst
    "t12, trial of spare cells and the scan-in window", "56cfc18 (flow as at 5ec9cf5 from the route on)", "routing stage: stopped, one antenna net after three rounds; run again from the global route with escalating rounds, then second ECO round: stopped with 4 antenna nets after six checks", "+0.02 (global route)", 0, "+0.05 (global route)", 0, "0 (routed)", n/a, route_02.rst
    "full27, release 1.2 from an empty build", 5ec9cf5, "second ECO round: stopped before its verdict (the session's time); routed DEF equal to t12", "-1.42 (routed, before the ECO)", n/a, n/a, 0, "0 (routed)", n/a, signoff_12.rst
+   "eco2 copy, unchanged cells held in the ECO legalization", "c93110b's flow/load.tcl and flow/eco.tcl on t12's 8_eco (7 threads)", "second ECO round: converged (antenna nets 2, 1, 0), 18 minutes", n/a, n/a, n/a, 0, 0, n/a, eco_04.rst
+   "full28, spares clear of the memories, held ECO legalization", c93110b, "GDS, full sign-off (FAIL: sdc scan-in budget, record), then --record with the corrected configuration (PASS)", +0.328, 0, +0.040, 0, 0, "665,622", signoff_13.rst
+   "full29, from an empty build", 1b670a1, "stopped after 11 minutes: the record would fail", n/a, n/a, n/a, n/a, n/a, n/a, signoff_13.rst
+   "full30, release 1.2 from an empty build", 4cad8c9, "GDS, full sign-off (PASS), then --release (PASS); routed DEF, final DEF and netlist equal to full28", +0.328, 0, +0.040, 0, 0, "665,622", signoff_13.rst
+   "hold probe, repair below the margin", "4cad8c9 with flow/eco_hold.tcl's test changed, on a copy of full28's build from its hold sessions (4 threads)", "final database; sign-off parasitics and slack only (PASS); not kept", +0.328, n/a, +0.052, n/a, n/a, n/a, signoff_13.rst

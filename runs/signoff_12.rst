@@ -129,3 +129,5 @@ cause of the rounds' new failures is open.
 
 Not yet run: the hold sessions, the finish stage, the GDS, sign-off, the
 shift simulation and shift IR of the final netlist, and the release bars.
+
+Release 1.2 was made afterwards by runs full28 and full30 (``runs/signoff_13.rst``), with the cause of the second round's antenna rounds found and removed (``runs/eco_04.rst``).
