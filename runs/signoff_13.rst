@@ -87,9 +87,10 @@ Run full30, release 1.2
 ``make signoff NUM_CORES=7`` in a fresh clone of the release commit
 ``4cad8c9`` with ``build/`` linked to an empty folder. Synthesis began at
 22:57; the routed database was written at 23:36, the final database at
-00:10 and the GDS at 00:17, and the verdict came at 00:47; the project scripts after it ended at 00:52. CI ran
-beside it for its first 12 minutes, and a probe of four threads (below)
-for about 25 minutes. The locked limits were compared in the project's
+00:10 and the GDS at 00:17, and the verdict came at 00:47; the project
+scripts after it ended at 00:52. CI ran beside it for its first 12
+minutes, a probe of four threads (below) for about 25 minutes, and the
+release bars during its sign-off. The locked limits were compared in the project's
 checkout by ``signoff lock`` (LOCK PASS); in a clone outside the project's
 work area the lock check is not applicable.
 
