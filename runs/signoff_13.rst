@@ -125,7 +125,9 @@ ran from 00:18 to 00:34 and ended::
 
 That run left out the kit's extra DRC rules (``note: the kit's extra rules
 were not run: this is a release of over 10,000 cells``); full30's own
-sign-off ran them and found no marker.
+sign-off ran them and found no marker. After the release, the release bars
+were run once more on full30's build with the project's own open-item row
+hold_aim in ``signoff/pending`` (see below), and ended the same way.
 
 Figures
 -------
