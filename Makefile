@@ -17,7 +17,7 @@ BUILD := build/briar_vrc
 # Stamp every source by its content
 # A fresh checkout gives every file a new date, so stages depend on these stamps, which change only when a file's content does.
 STAMPS := build/stamps
-SOURCES := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.tcl flow/*.mk flow/*.py scripts/*.py))
+SOURCES := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.tcl flow/*.mk flow/*.py scripts/*.py atpg/*.py))
 $(shell mkdir -p $(STAMPS); for file in $(SOURCES); do stamp=$(STAMPS)/$$(echo $$file | tr / _).sha; sum=$$(sha256sum $$file | cut -d' ' -f1); if [ ! -f $$stamp ] || [ "$$(cat $$stamp)" != "$$sum" ]; then echo $$sum > $$stamp; fi; done)
 stamp = $(foreach file,$(1),$(STAMPS)/$(subst /,_,$(file)).sha)
 ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -269,6 +269,45 @@ SHIFT_IR_SPEF ?=
 shift_ir: $(BUILD)/shift_activity.vcd $(SHIFT_IR_DB) scripts/shift_ir.tcl
 	SHIFT_IR_DB=$(SHIFT_IR_DB) SHIFT_VCD=$(BUILD)/shift_activity.vcd SHIFT_IR_SPEF=$(SHIFT_IR_SPEF) $(OPENROAD) scripts/shift_ir.tcl 2>&1 | tee $(BUILD)/logs/shift_ir.log
 
+# Stuck-at test patterns
+# The ATPG reads the final netlist, and the pattern simulation runs every pattern on it through the STIL file.
+.PHONY: atpg pattern_sim timing_sim fault_check atpg_cases
+
+ATPG := build/atpg
+ATPG_NETLIST ?= $(BUILD)/final.v
+ATPG_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_SOURCES := $(sort $(wildcard atpg/*.py))
+RUN_SEED ?= 1
+
+$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/coverage.txt $(ATPG)/undetected.txt &: $(ATPG_NETLIST) scan/chains.txt scan/test_pins.txt $(call stamp,$(ATPG_SOURCES))
+	mkdir -p $(ATPG) $(BUILD)/logs
+	python3 -m atpg.run --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) --chains scan/chains.txt --pins scan/test_pins.txt \
+	    --out $(ATPG) --jobs $(NUM_CORES) --seed $(RUN_SEED) 2>&1 | tee $(BUILD)/logs/atpg.log
+
+$(ATPG)/briar_vrc.stil: $(ATPG)/patterns.txt $(call stamp,$(ATPG_SOURCES))
+	python3 -m atpg.stil --patterns $< --chains scan/chains.txt --pins scan/test_pins.txt --out $@ $(HANDOFF_TAGS)
+
+atpg: $(ATPG)/briar_vrc.stil
+
+pattern_sim: $(ATPG)/briar_vrc.stil
+	scripts/pattern_sim.sh --netlist $(ATPG_NETLIST) --stil $(ATPG)/briar_vrc.stil --chains scan/chains.txt --pins scan/test_pins.txt \
+	    --work $(ATPG)/pattern_sim --report $(ATPG)/pattern_sim.txt --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/pattern_sim.log
+
+# The chain flush and the first capture patterns with sign-off's delays at the slow and fast corners
+timing_sim: $(ATPG)/briar_vrc.stil
+	scripts/timing_sim.sh --db $(BUILD)/final.odb --stil $(ATPG)/briar_vrc.stil --spef-dir $(SIGNOFF_OUT)/parasitics \
+	    --work $(ATPG)/timing_sim --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/timing_sim.log
+
+# Faults drawn from the fault list and injected one at a time into the netlist simulation
+fault_check: $(ATPG)/briar_vrc.stil
+	scripts/fault_inject.sh --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.txt --stil $(ATPG)/briar_vrc.stil \
+	    --work $(ATPG)/fault_check --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/fault_check.log
+
+# The ATPG on its own small cases, and the SAT engine against brute force on random circuits
+atpg_cases:
+	python3 -m atpg.check_cases
+	python3 tests/test_sat.py
+
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
 	signoff run signoff/briar_vrc.toml --early $(BUILD)/4_place.odb -j $(NUM_CORES)
@@ -292,6 +331,7 @@ SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) gds
 	$(MAKE) four_state check chains hold_area route_layers shift_sim
+	$(MAKE) atpg pattern_sim
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
 	$(MAKE) shift_ir SHIFT_IR_SPEF=build/signoff/briar_vrc/parasitics/slow_1p08V_125C.spef
@@ -316,9 +356,9 @@ HANDOFF_TAGS = --run $(RUN_NAME) --commit $(HANDOFF_COMMIT)
 .PHONY: handoff
 
 handoff:
-	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT)
+	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT) --atpg $(ATPG)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan $(HANDOFF)/spares
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan $(HANDOFF)/spares $(HANDOFF)/test
 	for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner parasitics and timing model"; \
 	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef || exit 1; \
@@ -334,6 +374,8 @@ handoff:
 	    | tee $(BUILD)/logs/handoff_scan.log
 	openroad -python -no_init -exit scripts/handoff_spares.py --db $(BUILD)/final.odb --out $(HANDOFF)/spares $(HANDOFF_TAGS) 2>&1 \
 	    | tee $(BUILD)/logs/handoff_spares.log
+	@echo "handoff: test patterns and coverage"
+	cp $(ATPG)/briar_vrc.stil $(ATPG)/coverage.txt $(ATPG)/undetected.txt $(ATPG)/pattern_sim.txt $(HANDOFF)/test/
 	@echo "handoff: IR drop of the functional workload"
 	python3 scripts/handoff_ir.py func --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/ir/func $(HANDOFF_TAGS)
 	cp $(SIGNOFF_OUT)/ir/{VDD,VSS}.{voltage.csv,log} $(HANDOFF)/ir/func/
@@ -343,7 +385,7 @@ handoff:
 	python3 scripts/handoff_views.py manifest --dir $(HANDOFF) --signoff $(SIGNOFF_OUT) $(HANDOFF_TAGS)
 
 # Continuous integration
-ci: mutants formal variant_probe four_state route_layers_cases check early
+ci: mutants formal variant_probe four_state route_layers_cases atpg_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)

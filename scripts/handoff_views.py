@@ -34,6 +34,10 @@ VIEWS += [
     ("scan/chain_map.txt", "group, scan-in and scan-out pads, length, first and last flop of each chain"),
     ("scan/tester_setup.txt", "tester set-up for reset, shift with its group stagger, and capture"),
     ("spares/spare_cells.txt", "spare cells for metal-only fixes, with cell, place and group"),
+    ("test/briar_vrc.stil", "stuck-at test patterns in STIL with the load, unload and capture procedures"),
+    ("test/coverage.txt", "fault list summary and stuck-at coverage by fault class"),
+    ("test/undetected.txt", "every fault not detected, grouped by class"),
+    ("test/pattern_sim.txt", "simulation of every pattern on the final netlist, mismatches per chunk"),
 ]
 for workload, text in [("func", "functional workload, from sign-off"), ("shift", "shift workload at 1.25 x its power")]:
     VIEWS.append((f"ir/{workload}/report.txt", f"IR-drop report of the {text}"))
@@ -56,6 +60,7 @@ SIGNATURES = {
     ".lib": b"library (",
     ".lef": b"VERSION",
     ".v": b"module briar_vrc",
+    ".stil": b"STIL 1.0",
 }
 
 
@@ -79,6 +84,8 @@ def check_inputs(options):
     required = [os.path.join(options.build, name) for name in ("final.odb", "final.gds")]
     required += [os.path.join(options.build, "logs", "shift_ir.log"), os.path.join(options.signoff, "report.json"),
                  os.path.join(options.signoff, "activity", "run.log"), "scan/chains.txt", "scan/test_pins.txt"]
+    required += [os.path.join(options.build, "final.v")]
+    required += [os.path.join(options.atpg, name) for name in ("briar_vrc.stil", "coverage.txt", "undetected.txt", "pattern_sim.txt")]
     required += [os.path.join(options.signoff, "parasitics", f"{full}.spef") for full, _ in CORNERS.values()]
     required += [f"constraints/{mode}.sdc" for mode in MODES]
     for rail in RAILS:
@@ -90,6 +97,24 @@ def check_inputs(options):
     if missing:
         fail(f"{len(missing)} inputs are missing or empty")
     print(f"handoff views: {len(required)} inputs present", flush=True)
+
+    # Hold the test patterns to the final netlist
+    # The ATPG and the pattern simulation each name the netlist that they read by its digest.
+    netlist_digest = sha256(os.path.join(options.build, "final.v"))
+    for name in ("coverage.txt", "pattern_sim.txt"):
+        path = os.path.join(options.atpg, name)
+        try:
+            with open(path) as handle:
+                digests = [line.split()[-1] for line in handle if line.startswith("netlist sha256 ")]
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        if digests != [netlist_digest]:
+            fail(f"{path} does not name the final netlist's digest {netlist_digest}")
+    with open(os.path.join(options.atpg, "pattern_sim.txt")) as handle:
+        lines = handle.read().split("\n")
+    if "PATTERN PASS" not in lines[-3:]:
+        fail(f"{os.path.join(options.atpg, 'pattern_sim.txt')} does not end with PATTERN PASS")
+        print(f"handoff views: {path} was made from the final netlist", flush=True)
 
     report_path = os.path.join(options.signoff, "report.json")
     try:
@@ -163,13 +188,14 @@ def main():
     parser.add_argument("step", choices=["inputs", "manifest"])
     parser.add_argument("--build")
     parser.add_argument("--signoff")
+    parser.add_argument("--atpg")
     parser.add_argument("--dir")
     parser.add_argument("--run")
     parser.add_argument("--commit")
     options = parser.parse_args()
     if options.step == "inputs":
-        if not options.build or not options.signoff:
-            fail("the input check needs --build and --signoff")
+        if not options.build or not options.signoff or not options.atpg:
+            fail("the input check needs --build, --signoff and --atpg")
         check_inputs(options)
     else:
         if not options.dir or not options.signoff:
