@@ -1,6 +1,7 @@
 # Stuck-at pattern generation
 
 import argparse
+import copy
 import hashlib
 import multiprocessing
 import os
@@ -295,6 +296,36 @@ class Generator:
         self.figures['sat cpu seconds'] = sat_time
         self.figures['sat outcome'] = ', '.join(f'{key} {value}' for key, value in outcome.items())
 
+    def split_blocked(self):
+        """Tell the faults that a test-mode constant blocks from the redundant ones."""
+        from . import sat
+        model = self.model
+        redundant = [fault_class for fault_class in self.fault_list.classes if fault_class.status == 'RE']
+        if not redundant:
+            return
+
+        # Free the held ports in a copy of the model, the clock apart
+        freed = [model.port_net[port] for port in model.capture_ports if port != model.clock_port]
+        relaxed = copy.copy(model)
+        relaxed.constants = {net: value for net, value in model.constants.items() if net not in freed}
+        relaxed.inputs = list(model.inputs) + freed
+        ports = ', '.join(port for port in model.capture_ports if port != model.clock_port)
+
+        # Search each redundant fault again with those ports free
+        blocked = undecided = 0
+        for fault_class in redundant:
+            kind = sat.generate(relaxed, fault_class.site, self.arguments.conflict_limit)[0]
+            if kind in ('test', 'untestable_x'):
+                fault_class.status = 'BL'
+                fault_class.proof = f'UNSAT with the test-mode constants, testable with {ports} free'
+                blocked += 1
+            elif kind == 'aborted':
+                fault_class.proof += '; the search with the held ports free gave up'
+                undecided += 1
+        self.figures['redundant faults blocked by a test-mode constant'] = blocked
+        self.progress(f'sat: {blocked} of {len(redundant)} redundant classes are testable with {ports} free, '
+                      f'so a test-mode constant blocks them; {undecided} undecided')
+
     def simulate_new(self, new_patterns, simulator):
         if not new_patterns:
             return
@@ -577,6 +608,7 @@ def main(argv=None):
             engine.random_phase(simulator)
             if not arguments.no_sat:
                 engine.sat_phase(simulator)
+                engine.split_blocked()
             engine.compact(simulator)
             engine.final_simulation(simulator)
         finally:

@@ -110,11 +110,11 @@ def check_inputs(options):
             fail(f"cannot read {path}: {error}")
         if digests != [netlist_digest]:
             fail(f"{path} does not name the final netlist's digest {netlist_digest}")
-    with open(os.path.join(options.atpg, "pattern_sim.txt")) as handle:
-        lines = handle.read().split("\n")
-    if "PATTERN PASS" not in lines[-3:]:
-        fail(f"{os.path.join(options.atpg, 'pattern_sim.txt')} does not end with PATTERN PASS")
         print(f"handoff views: {path} was made from the final netlist", flush=True)
+    with open(os.path.join(options.atpg, "pattern_sim.txt")) as handle:
+        verdicts = [line.strip() for line in handle if line.startswith("PATTERN ")]
+    if verdicts != ["PATTERN PASS"]:
+        fail(f"{os.path.join(options.atpg, 'pattern_sim.txt')} does not end with PATTERN PASS")
 
     report_path = os.path.join(options.signoff, "report.json")
     try:
