@@ -294,13 +294,13 @@ pattern_sim: $(ATPG)/briar_vrc.stil
 	    --work $(ATPG)/pattern_sim --report $(ATPG)/pattern_sim.txt --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/pattern_sim.log
 
 # The chain flush and the first capture patterns with sign-off's delays at the slow and fast corners
-timing_sim: $(ATPG)/briar_vrc.stil
-	scripts/timing_sim.sh --db $(BUILD)/final.odb --stil $(ATPG)/briar_vrc.stil --spef-dir $(SIGNOFF_OUT)/parasitics \
+timing_sim: $(ATPG)/patterns.txt
+	scripts/timing_sim.sh --db $(BUILD)/final.odb --patterns $(ATPG)/patterns.txt --spef-dir $(SIGNOFF_OUT)/parasitics \
 	    --work $(ATPG)/timing_sim --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/timing_sim.log
 
 # Faults drawn from the fault list and injected one at a time into the netlist simulation
-fault_check: $(ATPG)/briar_vrc.stil
-	scripts/fault_inject.sh --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.txt --stil $(ATPG)/briar_vrc.stil \
+fault_check: $(ATPG)/patterns.txt
+	python3 scripts/fault_inject.py --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.txt --patterns $(ATPG)/patterns.txt \
 	    --work $(ATPG)/fault_check --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/fault_check.log
 
 # The ATPG on its own small cases, and the SAT engine against brute force on random circuits
@@ -335,6 +335,7 @@ signoff:
 	mkdir -p build/signoff
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
 	$(MAKE) shift_ir SHIFT_IR_SPEF=build/signoff/briar_vrc/parasitics/slow_1p08V_125C.spef
+	$(MAKE) timing_sim SIGNOFF_OUT=build/signoff/briar_vrc
 	$(MAKE) handoff SIGNOFF_OUT=build/signoff/briar_vrc
 	@status=0; \
 	$(MAKE) final_clock_report SIGNOFF_OUT=build/signoff/briar_vrc || status=1; \
@@ -375,7 +376,7 @@ handoff:
 	openroad -python -no_init -exit scripts/handoff_spares.py --db $(BUILD)/final.odb --out $(HANDOFF)/spares $(HANDOFF_TAGS) 2>&1 \
 	    | tee $(BUILD)/logs/handoff_spares.log
 	@echo "handoff: test patterns and coverage"
-	cp $(ATPG)/briar_vrc.stil $(ATPG)/coverage.txt $(ATPG)/undetected.txt $(ATPG)/pattern_sim.txt $(HANDOFF)/test/
+	cp $(ATPG)/briar_vrc.stil $(ATPG)/coverage.txt $(ATPG)/undetected.txt $(ATPG)/pattern_sim.txt $(ATPG)/timing_sim/timing_sim.txt $(HANDOFF)/test/
 	@echo "handoff: IR drop of the functional workload"
 	python3 scripts/handoff_ir.py func --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/ir/func $(HANDOFF_TAGS)
 	cp $(SIGNOFF_OUT)/ir/{VDD,VSS}.{voltage.csv,log} $(HANDOFF)/ir/func/

@@ -38,6 +38,7 @@ VIEWS += [
     ("test/coverage.txt", "fault list summary and stuck-at coverage by fault class"),
     ("test/undetected.txt", "every fault not detected, grouped by class"),
     ("test/pattern_sim.txt", "simulation of every pattern on the final netlist, mismatches per chunk"),
+    ("test/timing_sim.txt", "the flush and the first capture patterns with sign-off's slow and fast delays"),
 ]
 for workload, text in [("func", "functional workload, from sign-off"), ("shift", "shift workload at 1.25 x its power")]:
     VIEWS.append((f"ir/{workload}/report.txt", f"IR-drop report of the {text}"))
@@ -86,6 +87,7 @@ def check_inputs(options):
                  os.path.join(options.signoff, "activity", "run.log"), "scan/chains.txt", "scan/test_pins.txt"]
     required += [os.path.join(options.build, "final.v")]
     required += [os.path.join(options.atpg, name) for name in ("briar_vrc.stil", "coverage.txt", "undetected.txt", "pattern_sim.txt")]
+    required += [os.path.join(options.atpg, "timing_sim", "timing_sim.txt")]
     required += [os.path.join(options.signoff, "parasitics", f"{full}.spef") for full, _ in CORNERS.values()]
     required += [f"constraints/{mode}.sdc" for mode in MODES]
     for rail in RAILS:
@@ -115,6 +117,10 @@ def check_inputs(options):
         verdicts = [line.strip() for line in handle if line.startswith("PATTERN ")]
     if verdicts != ["PATTERN PASS"]:
         fail(f"{os.path.join(options.atpg, 'pattern_sim.txt')} does not end with PATTERN PASS")
+    timing_report = os.path.join(options.atpg, "timing_sim", "timing_sim.txt")
+    with open(timing_report) as handle:
+        if handle.read().rstrip("\n").split("\n")[-1] != "TIMING PASS":
+            fail(f"{timing_report} does not end with TIMING PASS")
 
     report_path = os.path.join(options.signoff, "report.json")
     try:
