@@ -369,6 +369,7 @@ def classify_structural(model, fault_list, progress=print):
     nets = len(model.nets)
     tie_values = constant_values(model, model.tie_constants)
     capture_values = constant_values(model, model.constants)
+    shift_values = constant_values(model, model.shift_constants)
 
     # Find nets with any path to an observe point
     targets = set(model.observes) | set(model.blackbox_observes)
@@ -423,6 +424,15 @@ def classify_structural(model, fault_list, progress=print):
         fault_class.proof = proof
         counts[status] = counts.get(status, 0) + 1
 
+    # Hold a site to its capture constant only where shift holds it there too
+    # A clock gate's test enable is 0 in capture but 1 in shift, where the fault can stop the gate's flops; no check
+    # here shows whether the flush sees that, so such a fault is left not detected rather than called blocked.
+    def settle_constant(fault_class, net, stuck):
+        if shift_values[net] == stuck:
+            settle(fault_class, 'BL', 'constant propagation: test-mode constant')
+        else:
+            settle(fault_class, 'ND', 'held at the stuck value in capture only; its effect in shift is not checked')
+
     for fault_class in fault_list.classes:
         reasons = [claims.get((faults[i].instance, faults[i].pin, faults[i].stuck)) for i in fault_class.members]
         reasons = [reason for reason in reasons if reason]
@@ -449,7 +459,7 @@ def classify_structural(model, fault_list, progress=print):
             elif tie_values[net] == fault.stuck:
                 settle(fault_class, 'TI', 'constant propagation: tied')
             elif capture_values[net] == fault.stuck:
-                settle(fault_class, 'BL', 'constant propagation: test-mode constant')
+                settle_constant(fault_class, net, fault.stuck)
             continue
         net, gate, position, stuck = site
         if gate < 0:
@@ -465,7 +475,7 @@ def classify_structural(model, fault_list, progress=print):
         elif tie_values[net] == stuck:
             settle(fault_class, 'TI', 'constant propagation: tied')
         elif capture_values[net] == stuck:
-            settle(fault_class, 'BL', 'constant propagation: test-mode constant')
+            settle_constant(fault_class, net, stuck)
         elif blocked_any or blocked_observe:
             # Confirm with the site left free, since a side input held only by the site's own value does not block
             to_observe, to_blackbox = open_paths(model, capture_values, site, observe_set, blackbox_set)
