@@ -5,7 +5,8 @@ Briar-VRC design review
 The plan was reviewed twice before design work started. Every finding below
 was shown with a case that fails under the plan as it then stood, and the
 plan was changed for each one. Rows R1 to R9 come from the first review and
-S1 to S5 from the second. The runs named in the last column are testbench
+S1 to S5 from the second. Row T1 was added with release 1.3, whose hand-off
+until then carried no test patterns. The runs named in the last column are testbench
 runs by their plusargs unless stated otherwise.
 
 A later change to the architecture gets the same review before it is built.
@@ -162,3 +163,17 @@ A later change to the architecture gets the same review before it is built.
      - The core takes SPI requests only after it has seen spi_cs_n high for
        4 core cycles after reset.
      - +test=spi, +test=reset_chip
+   * - T1
+     - The hand-off has no test patterns and no fault coverage
+     - The hand-off gives the chain order, the test pin map and the
+       tester's set-up, but no patterns. Nobody can say which faults the
+       scan design tests, and capture mode is never simulated on the
+       netlist: the shift simulation only flushes the chains.
+     - high
+     - A stuck-at ATPG of the project's own writes STIL patterns and a
+       coverage report by fault class from the final netlist, and every
+       pattern is simulated on that netlist through the STIL file, with
+       the flush and the first capture patterns also run with the slow and
+       fast corners' delays.
+     - make atpg, make pattern_sim (both in make signoff), make timing_sim,
+       make fault_check, make atpg_cases

@@ -9,16 +9,18 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.2, commit ``4cad8c9``, built by run full30 from a clean
+This is release 1.3, commit ``72d94ca``, built by run full31 from a clean
 checkout with an empty build folder. The chip is signed off: sign-off and
 its release bars both ended SIGNOFF PASS. Its figures are collected under
-Figures of release 1.2 and Limitations.
+Figures of release 1.3 and Limitations.
 
-Release 1.2 changes the layout of release 1.1 (commit ``29fe581``) on the
-same RTL: it adds the spare cells below, and the tester now changes the
-scan inputs 10 to 20 ns after the group edge instead of 0 to 8 ns (see the
-tester set-up). A tester program written for release 1.1 must move its scan
-input drive time.
+Release 1.3 keeps the RTL, constraints and layout of release 1.2 (commit
+``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds the
+stuck-at test patterns, their coverage and their simulation to the hand-off
+views (see Test patterns). Release 1.2 had changed the layout of release 1.1
+(commit ``29fe581``) on the same RTL: it added the spare cells below, and the
+tester changes the scan inputs 10 to 20 ns after the group edge instead of 0
+to 8 ns (see the tester set-up).
 
 Die and pads
 ============
@@ -67,7 +69,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.2. Both rest on Liberty power tables and
+are in Figures of release 1.3. Both rest on Liberty power tables and
 simulated activity.
 
 Clocks
@@ -230,6 +232,59 @@ The SRAMs are disabled in test mode and their BIST pins are tied off. To
 time test-mode paths, use the netlist, the SPEF and the shift and capture
 SDC.
 
+Test patterns
+=============
+
+The hand-off views carry the chip's stuck-at test in ``test/briar_vrc.stil``
+(STIL, IEEE 1450). Apply the patterns in the order of the file. The
+Pattern block first calls the test_setup macro, which holds rst_n low for
+40 ns with test_mode and scan_en high and clears the stagger counter. Each
+pattern then calls a load_unload procedure, which shifts the pattern in and
+the previous pattern's response out, and a capture pattern also calls the
+capture procedure. The file ends with a load_unload that only unloads.
+
+The first two patterns are chain flushes without a capture: the 0011
+sequence and a pseudo-random one through every chain. Run them first. If a
+flush fails, the chains are broken and the capture patterns tell you
+nothing more about the die.
+
+.. table:: Procedures of the STIL file
+
+   ======================  ================================================================
+   procedure               cycles
+   ======================  ================================================================
+   test_setup              five 10 ns cycles without a clock pulse, rst_n low in the first
+                           four
+   load_unload_phase0..3   4 x 592 shift cycles of 10 ns, clk_core rising at 5 ns, inputs
+                           driven at 0 ns, scan outputs strobed at 1 ns
+   capture                 three 40 ns cycles: inputs applied, then outputs strobed at
+                           12 ns with clk_core rising at 20 ns, then scan_en high again
+   ======================  ================================================================
+
+Every group shifts 592 times in a load, one more than the longest chain. A
+shift cycle clocks the group whose number equals the stagger count, and it
+strobes that group's two scan outputs and drives the scan inputs of the
+group two places on, 15 ns after that group's last edge. The capture edge
+advances the count by one, so the load after the k-th capture starts with
+group k mod 4 and calls load_unload_phase<k mod 4>. If you reorder the
+patterns or stop part way, keep count of the clk_core edges from the
+release of rst_n, or call test_setup again.
+
+An expected value of X is not compared. The ATPG predicts X where a value
+depends on an SRAM output or on a flop off the chains. The capture
+constraints time every capture path at 40 ns with the tester inputs applied
+a full cycle ahead, and the shift constraints time the shift cycles, so the
+patterns hold at the slow and fast corners.
+
+``test/coverage.txt`` gives the fault counts by class and the coverage, and
+``test/undetected.txt`` lists every fault that the patterns do not detect,
+by class, with the instance, pin and the proof of its class. The
+specification's Manufacturing test section defines the classes.
+``test/pattern_sim.txt`` is the simulation of every pattern on the final
+netlist, with its mismatch count. The test covers stuck-at faults only. It
+does not test the SRAMs, whose BIST pins are tied off, nor the reset pins'
+release, since rst_n stays high in capture.
+
 Spare cells
 ===========
 
@@ -274,6 +329,12 @@ with a manifest that names every file. Once ``make signoff`` has run,
                                          first and last flop, in shift order
    ``scan/tester_setup.txt``             the tester's set-up for shift and capture
    ``spares/spare_cells.txt``            every spare and tie cell with its group, cell and place
+   ``test/briar_vrc.stil``               stuck-at test patterns in STIL with their procedures
+   ``test/coverage.txt``                 fault counts by class, coverage, pattern count, test time
+   ``test/undetected.txt``               every fault not detected, by class, with its proof
+   ``test/pattern_sim.txt``              simulation of every pattern on the final netlist
+   ``test/timing_sim.txt``               the flush and the first eight capture patterns with SDF
+                                         at the slow and fast corners
    ``ir/func/report.txt``,               IR-drop reports per rail (worst drop, its place, power,
    ``ir/shift/report.txt``               scaling, limit and activity source)
    ``ir/*/VDD_drop.png``,                drop maps of both rails for each workload
@@ -292,14 +353,15 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.2
+Figures of release 1.3
 ======================
 
-The figures below come from run full30, ``make signoff`` from a clean
-checkout of commit ``4cad8c9`` with an empty build folder, with extracted
-parasitics.
+The figures below come from run full31, ``make signoff`` from a clean
+checkout of commit ``72d94ca`` with an empty build folder, with extracted
+parasitics. Its final DEF and netlist equal those of release 1.2's run
+full30, and so do the figures of the layout.
 
-.. table:: Figures of release 1.2 (run full30)
+.. table:: Figures of release 1.3 (run full31)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -324,14 +386,36 @@ parasitics.
                                                    standard cells
    full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
    shift simulation of the netlist                 8 of 8 chains pass                        every chain
+   stuck-at test coverage, collapsed faults        96.79% (99.88% with the SRAM classes      98%
+                                                   apart)
+   stuck-at patterns                               2 flush and 1,761 capture patterns,
+                                                   41.98 ms, 16,780,809 bits
+   simulation of every pattern on the netlist      0 mismatches in 4,196,678 cycles          no mismatch
+   flush and 8 capture patterns with SDF           pass at the slow and fast corners         pass
    DRC, LVS                                        0 markers, pass                           no marker
    ==============================================  ========================================  ==================
 
 Limitations
 ===========
 
-The figures here are from run full30 (release 1.2, commit ``4cad8c9``)
+The figures here are from run full31 (release 1.3, commit ``72d94ca``)
 unless an item names another run.
+
+* Stuck-at test coverage is 96.79% of the collapsed faults, short of the
+  98% target. The faults that the patterns do not detect are listed by
+  class in ``test/undetected.txt``. Most of the gap lies around the SRAMs,
+  which the test treats as black boxes: 4,598 classes show only at SRAM
+  inputs or need an SRAM output. 180 classes on the functional clock gates'
+  test enables can show only in shift, which is not checked for them.
+* A quarter of the detected classes count as detected by the chain flush
+  under the rule of the specification's Manufacturing test section, which
+  rests on tracing the netlist. Run the two flush patterns first.
+* The test applies capture at 25 MHz and covers stuck-at faults only, not
+  transition faults. Reset pins stuck at their inactive value are not
+  tested, since rst_n stays high in capture.
+* The timing simulation with SDF covers the flush and the first eight
+  capture patterns only, and Icarus leaves out the kit's conditional timing
+  arcs, the memories' arcs and every timing check.
 
 * The rule that signals route on Metal1 to Metal5 is held by the project's
   route layer check (``make route_layers``), not by sign-off, whose routing
@@ -344,7 +428,7 @@ unless an item names another run.
   group edge; the scan-in paths themselves hold by 9.4 ns or more there.
 * spi_sclk's skew, 0.540 ns, is the closest to the 0.6 ns limit.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. Run full30's own sign-off ran
+  DRC rules on a chip of over 10,000 cells. Run full31's own sign-off ran
   them and found no marker.
 * The spare groups stay 50 um or more from every memory, so a fix to the
   logic in the channel between u_seg_hi and u_seg_lo takes spares from
@@ -378,8 +462,7 @@ unless an item names another run.
   synchronizer's bypass in test mode and shows at no port on the RTL, by
   reading of the RTL rather than by proof.
 * No test covers the SRAMs. Scan stops at their pins, their BIST pins are
-  tied off, and only function-mode jobs exercise them. No test patterns are
-  delivered. There are no timing models of shift
-  and capture mode.
+  tied off, and only function-mode jobs exercise them. There are no timing
+  models of shift and capture mode.
 * The current that the output pads draw from IOVDD to charge the board
   loads was not analysed on its own.

@@ -534,6 +534,157 @@ rst_n, so group ``k`` shifts on the clk_core rising edges numbered
 after rst_n rises as edge 1. With about 5,000 scan flops (estimate) a chain
 holds about 625 flops and a full load takes about 25 us.
 
+Manufacturing test
+==================
+
+The chip is tested for single stuck-at faults through its scan chains. The
+project generates the patterns itself from the final netlist (``make
+atpg``), because no ATPG tool is installed, and runs every pattern through
+the STIL file on that netlist (``make pattern_sim``). Both run in ``make
+signoff``.
+
+Fault model
+-----------
+
+Every input and output pin of every standard cell with a logic function
+carries a stuck-at-0 and a stuck-at-1 fault. Gates, flops, clock gates, tie
+cells and spare cells are included. The test boundary is the core side of
+the pad cells, so an input pad's p2c and an output pad's c2p are the primary
+inputs and outputs. Fill, decap and antenna cells have no logic function,
+and the pads' insides, the bond pads and the corners lie outside the
+boundary, so none of them carries faults. The SRAMs are black boxes: their
+outputs are unknown in capture and their inputs are not observed.
+
+Faults are collapsed by equivalence. An input stuck at a value that forces
+the cell's output to a constant is equivalent to that output fault, and on a
+net with a single load the driver's fault is equivalent to the load's.
+
+Capture at 25 MHz detects stuck-at faults only. Transition faults need a
+launch and a capture at speed, which this test does not apply.
+
+Capture procedure
+-----------------
+
+A pattern is loaded with every group shifting 592 times, one more than the
+longest chain, in the stagger order at 100 MHz. Three 40 ns cycles follow:
+
+#. scan_en falls and the pattern's primary inputs are applied,
+#. the outputs are strobed at 12 ns and clk_core rises at 20 ns,
+#. scan_en rises and the inputs return to their shift values.
+
+The next load then shifts the captured values out. The capture edge clocks
+every group, since the group clock gates are open in capture mode. A flop
+behind a functional clock gate captures only when the gate's enable is high,
+and the ATPG models that. The capture edge also advances the stagger
+counter, so each load starts one group later than the one before.
+
+.. list-table:: Tester pins in capture
+   :header-rows: 1
+   :widths: 40 40
+
+   * - pins
+     - role
+   * - edge_data[15:0], edge_valid, dose_ready, spi_cs_n, spi_mosi
+     - applied per pattern in the first cycle
+   * - test_mode 1, rst_n 1, edge_clk 0, spi_sclk 0
+     - held for the whole test
+   * - scan_en
+     - 0 in the three capture cycles, 1 in shift
+   * - clk_core
+     - one rising edge
+   * - edge_ready, dose_clk, dose_data[15:0], dose_line_start, dose_valid,
+       spi_miso
+     - strobed 8 ns before the capture edge
+
+Outside capture, spi_cs_n is held at 1 and the other inputs at 0, apart from
+the scan inputs.
+
+Fault classes
+-------------
+
+.. table:: Fault classes
+
+   =====  ==============================  ==============================================================
+   class  name                            meaning and proof
+   =====  ==============================  ==============================================================
+   DS     detected by simulation          the fault simulation of the patterns shows a known value
+                                          opposite to the good one at an observe point
+   DI     detected by implication         on the scan path or the shift clocks, detected by the chain
+                                          flush (rule below)
+   PD     possibly detected               good or faulty value unknown at the observe point
+   UU     unused                          no structural path to an observe point, or pin not connected
+                                          (the spare cells' open outputs)
+   TI     tied                            the site is held at the stuck value by tie cells
+   BL     blocked                         the site is held at the stuck value by a test-mode constant,
+                                          or every path is blocked by one (constant propagation)
+   RE     redundant                       no test exists with the test-mode constants applied, even with
+                                          the SRAM outputs controllable and their inputs observed (UNSAT
+                                          on the fault's cone)
+   AU     ATPG-untestable                 a test exists only if an SRAM output is controlled, or the
+                                          fault shows only at SRAM inputs
+   ND     not detected                    none of the above, for example a fault that capture
+                                          cannot show and only shift might
+   AB     aborted                         the SAT search reached its conflict limit
+   =====  ==============================  ==============================================================
+
+UU, TI, BL and RE are undetectable, and each rests on a proof by structure,
+constant propagation or an UNSAT result. A search that gives up is aborted,
+never redundant. Test coverage is (DS + DI) / (all - UU - TI - BL - RE), and
+fault coverage is (DS + DI) / all. PD counts as not detected.
+
+A fault counts as DI only because the chain flush is among the simulated
+patterns. The rule covers the scan path (scan-in pad to the first scan data
+pin, each Q to the next scan data pin through buffers and delay cells, the
+last Q through the scan-out mux to its pad), the scan data and Q pins of
+every scan flop, its scan enable stuck-at 0, the scan-out mux select stuck at
+its function-mode value, the clock network from the clk_core pad to the
+scan flops' clock pins, the scan_en fan-out stuck-at 0, and the asynchronous
+resets stuck at their active value. A fault in the stagger counter or the
+group gate enables counts only if simulating the four counter states in
+shift mode shows a changed enable or count.
+
+Coverage
+--------
+
+The target is 98% test coverage of the collapsed faults. The test reaches
+96.79%, short of it. The gap is mostly the AU class around the SRAM black
+boxes.
+
+.. table:: Stuck-at coverage, final netlist (run full31)
+
+   ==============================================  ===================  ===================
+   figure                                          collapsed            full
+   ==============================================  ===================  ===================
+   faults                                          161,200              258,148
+   detected by simulation (DS)                     102,342              182,768
+   detected by implication (DI)                    41,600               50,525
+   unused, tied, blocked (UU, TI, BL)              5,570, 1,371, 4,624  8,486, 1,950, 4,823
+   redundant (RE)                                  915                  1,633
+   ATPG-untestable (AU)                            4,598                7,757
+   not detected (ND)                               180                  206
+   possibly detected, aborted                      0                    0
+   test coverage                                   96.79%               96.70%
+   test coverage with AU counted apart             99.88%               99.91%
+   fault coverage                                  89.29%               90.37%
+   ==============================================  ===================  ===================
+
+Of the 4,598 AU classes, 3,814 show only at SRAM inputs and 784 need an SRAM
+output to be controlled. Observe flops on the SRAM inputs would reach the
+first kind and a test-mode bypass from each SRAM's data input to its output
+the second, so such a change could recover up to 3.1 points of test
+coverage (an estimate, since no such design was built). The 180 ND classes
+are the functional clock gates' test enables stuck-at 0 and the scan_en
+buffers that feed only them. scan_en is 0 in capture, so no capture pattern
+can show them, and in shift they stop the gate's flops only while its
+enable is low, which no check here relates to the flush. Of the 4,823 BL
+faults, 4,408 are reset pins stuck at their inactive value, which rst_n held
+high cannot show.
+
+The pattern set holds 2 flush patterns and 1,761 capture patterns. At the
+tester's shift rate each load takes 4 x 592 cycles of 10 ns, 23.68 us, so the
+whole test takes 41.98 ms, and it carries 16,780,809 bits of scan and
+primary-pin data.
+
 Resets
 ======
 

@@ -52,3 +52,6 @@ row comes from the sign-off run with extracted parasitics.
    "full29, from an empty build", 1b670a1, "stopped after 11 minutes: the record would fail", n/a, n/a, n/a, n/a, n/a, n/a, signoff_13.rst
    "full30, release 1.2 from an empty build", 4cad8c9, "GDS, full sign-off (PASS), then --release (PASS); routed DEF, final DEF and netlist equal to full28", +0.328, 0, +0.040, 0, 0, "665,622", signoff_13.rst
    "hold probe, repair below the margin", "4cad8c9 with flow/eco_hold.tcl's test changed, on a copy of full28's build from its hold sessions (4 threads)", "final database; sign-off parasitics and slack only (PASS); not kept", +0.328, n/a, +0.052, n/a, n/a, n/a, signoff_13.rst
+   "int31, ATPG and pattern simulation on a copy of full30's build", "0e41d8b, then fa9165b and 72d94ca", "ATPG, pattern simulation, timing simulation, hand-off views, fault injection (final netlist of full30)", n/a, n/a, n/a, n/a, n/a, n/a, atpg_01.rst
+   "full31 at fa9165b", fa9165b, "clock tree stage: stopped to restart at the corrected fault classes", n/a, n/a, n/a, n/a, n/a, n/a, signoff_14.rst
+   "full31, release 1.3 from an empty build", 72d94ca, "GDS, full sign-off (PASS), ATPG and pattern simulation (0 mismatches), timing simulation (PASS), then --release (PASS); routed DEF, final DEF and netlist equal to full30", +0.328, 0, +0.040, 0, 0, "665,622", signoff_14.rst
