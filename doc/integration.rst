@@ -406,7 +406,8 @@ unless an item names another run.
   class in ``test/undetected.txt``. Most of the gap lies around the SRAMs,
   which the test treats as black boxes: 4,598 classes show only at SRAM
   inputs or need an SRAM output. 180 classes on the functional clock gates'
-  test enables can show only in shift, which is not checked for them.
+  test enables can show only in shift; the netlist simulation shows each of
+  them in the first flush pattern, but the coverage does not count them.
 * A quarter of the detected classes count as detected by the chain flush
   under the rule of the specification's Manufacturing test section, which
   rests on tracing the netlist. Run the two flush patterns first.

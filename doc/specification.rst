@@ -675,8 +675,9 @@ the second, so such a change could recover up to 3.1 points of test
 coverage (an estimate, since no such design was built). The 180 ND classes
 are the functional clock gates' test enables stuck-at 0 and the scan_en
 buffers that feed only them. scan_en is 0 in capture, so no capture pattern
-can show them, and in shift they stop the gate's flops only while its
-enable is low, which no check here relates to the flush. Of the 4,823 BL
+can show them, and in shift they stop the gate's flops while its enable is
+low. The netlist simulation shows each of them in the first flush pattern,
+but the ATPG has no check of its own for that and leaves them not detected. Of the 4,823 BL
 faults, 4,408 are reset pins stuck at their inactive value, which rst_n held
 high cannot show.
 

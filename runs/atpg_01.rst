@@ -119,12 +119,52 @@ The SAT engine's check compares its answers with brute force over every
 input assignment on 600 random circuits, 300 of them with X sources, and
 found no disagreement (``tests/test_sat.py``, 188 checks).
 
+Fault injection
+---------------
+
+``make fault_check`` draws 200 faults that the ATPG calls detected and 100
+that it does not with seed 2024, switches each on alone by a plusarg in a
+rewritten copy of the netlist, and runs the patterns in Verilator. It ran on
+int31's build at the release commit ``72d94ca``, whose fault list and
+patterns equal full31's byte for byte, in 2 h 45 min on 4 jobs::
+
+    drew 200 detected faults ({'DI': 43, 'DS': 157}) and 100 others ({'BL': 19, 'AU': 31, 'UU': 34, 'ND': 1, 'TI': 8, 'RE': 7}) with seed 2024
+    fault-free run passed in 87 s
+    DS: 157 injected, 157 mismatched
+    DI: 43 injected, 43 mismatched
+    ND: 1 injected, 1 mismatched
+    AU: 31 injected, 0 mismatched
+    UU: 34 injected, 0 mismatched
+    TI: 8 injected, 0 mismatched
+    BL: 19 injected, 0 mismatched
+    RE: 7 injected, 0 mismatched
+    FAULT INJECTION PASS
+
+Every detected fault mismatched, and no fault proved undetectable did. The
+one ND fault, a clock gate's test enable stuck-at 0, mismatched at pattern
+0, the first flush.
+
+An earlier draw from the fault list of ``0e41d8b`` had shown the clock gate
+classes wrong: two of its BL faults, both clock gate test enables stuck-at
+0, mismatched at pattern 0, which led to commit ``d39c820``. The 206 ND
+faults of the release were then injected each alone into the two flush
+patterns (``scripts/fault_inject.py --ids`` with ``--vectors`` expanded
+from patterns 0 to 1) on full31's build::
+
+    injecting the 206 listed faults
+    ND: 206 injected, 206 mismatched
+    FAULT INJECTION PASS
+
+Every one mismatched at pattern 0, so the flush does detect them. The ATPG has no check of its
+own that shows it, so it leaves them ND; counted as detected they would raise
+the test coverage from 96.79% to 96.91% of the collapsed faults.
+
 Not checked
 -----------
 
 The chain flush rule (DI, 25.8% of the collapsed classes) rests on tracing
 the netlist, apart from the stagger control, which is simulated over the
-four counter states. Only the sampled faults of the fault injection check
-it in simulation. The capture model takes the clock at zero skew between
+four counter states. Only the 43 DI faults of the fault injection check it
+in simulation, and all 43 mismatched. The capture model takes the clock at zero skew between
 groups; the timing simulation with sign-off's delays covers the flush and
 the first eight capture patterns only.
