@@ -108,6 +108,10 @@ chip of over 10,000 cells; full31's own sign-off ran them.
    flush and 8 patterns with SDF                 n/a                  pass, slow and fast
    ============================================  ===================  ===================
 
+CI (``.ci/run`` with an empty home in a fresh clone of ``72d94ca``, four
+cores) passed in about 13 minutes, the ATPG's cases and the SAT check
+among its steps.
+
 Not run in full31: the fault injection check (``make fault_check``) takes
 about two hours and runs outside ``make signoff``. It ran on run int31's
 copy of full30's build at the release commit, whose fault list and patterns
