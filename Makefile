@@ -308,6 +308,29 @@ atpg_cases:
 	python3 -m atpg.check_cases
 	python3 tests/test_sat.py
 
+# I/O supply of the pad ring
+# The pad currents come from the functional activity that sign-off's power read and from the shift workload's VCD, so the target runs after sign-off and shift_ir.
+.PHONY: io_supply io_ring_cases
+
+IO_SUPPLY := build/io_supply
+IO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+IO_JOBS ?= $(NUM_CORES)
+
+io_supply: $(BUILD)/final.def $(BUILD)/shift_activity.vcd
+	mkdir -p $(IO_SUPPLY)
+	python3 scripts/io_currents.py --def $(BUILD)/final.def --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	    --vcd $(BUILD)/shift_activity.vcd --io-lib-dir $(IO_KIT)/lib --out $(IO_SUPPLY) 2>&1 | tee $(BUILD)/logs/io_currents.log
+	python3 scripts/io_ring.py --def $(BUILD)/final.def --io-lef $(IO_KIT)/lef/sg13g2_io.lef \
+	    --bond-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --gds $(IO_KIT)/gds/sg13g2_io.gds --currents $(IO_SUPPLY)/currents.json --out $(IO_SUPPLY) 2>&1 | tee $(BUILD)/logs/io_ring.log
+	python3 scripts/io_ssn.py --ring-json $(IO_SUPPLY)/ring.json --ring-dir $(IO_SUPPLY) --def $(BUILD)/final.def \
+	    --shift-vcd $(BUILD)/shift_activity.vcd --out $(IO_SUPPLY) --jobs $(IO_JOBS) 2>&1 | tee $(BUILD)/logs/io_ssn.log
+	python3 scripts/io_supply.py --dir $(IO_SUPPLY) $(HANDOFF_TAGS) 2>&1 | tee $(BUILD)/logs/io_supply.log
+
+# The ring solver on a uniform ring computed by hand, and on a case that must fail
+io_ring_cases:
+	python3 scripts/io_ring_cases.py
+
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
 	signoff run signoff/briar_vrc.toml --early $(BUILD)/4_place.odb -j $(NUM_CORES)
@@ -336,6 +359,7 @@ signoff:
 	-signoff run signoff/briar_vrc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/briar_vrc.log
 	$(MAKE) shift_ir SHIFT_IR_SPEF=build/signoff/briar_vrc/parasitics/slow_1p08V_125C.spef
 	$(MAKE) timing_sim SIGNOFF_OUT=build/signoff/briar_vrc
+	$(MAKE) io_supply SIGNOFF_OUT=build/signoff/briar_vrc
 	$(MAKE) handoff SIGNOFF_OUT=build/signoff/briar_vrc
 	@status=0; \
 	$(MAKE) final_clock_report SIGNOFF_OUT=build/signoff/briar_vrc || status=1; \
@@ -357,9 +381,9 @@ HANDOFF_TAGS = --run $(RUN_NAME) --commit $(HANDOFF_COMMIT)
 .PHONY: handoff
 
 handoff:
-	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT) --atpg $(ATPG)
+	python3 scripts/handoff_views.py inputs --build $(BUILD) --signoff $(SIGNOFF_OUT) --atpg $(ATPG) --io-supply $(IO_SUPPLY)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan $(HANDOFF)/spares $(HANDOFF)/test
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir/func $(HANDOFF)/ir/shift $(HANDOFF)/scan $(HANDOFF)/spares $(HANDOFF)/test $(HANDOFF)/supply
 	for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner parasitics and timing model"; \
 	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/briar_vrc_$${corner%%_*}.spef || exit 1; \
@@ -377,6 +401,8 @@ handoff:
 	    | tee $(BUILD)/logs/handoff_spares.log
 	@echo "handoff: test patterns and coverage"
 	cp $(ATPG)/briar_vrc.stil $(ATPG)/coverage.txt $(ATPG)/undetected.txt $(ATPG)/pattern_sim.txt $(ATPG)/timing_sim/timing_sim.txt $(HANDOFF)/test/
+	@echo "handoff: I/O supply"
+	cp $(IO_SUPPLY)/io_supply.txt $(IO_SUPPLY)/io_supply.json $(HANDOFF)/supply/
 	@echo "handoff: IR drop of the functional workload"
 	python3 scripts/handoff_ir.py func --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/ir/func $(HANDOFF_TAGS)
 	cp $(SIGNOFF_OUT)/ir/{VDD,VSS}.{voltage.csv,log} $(HANDOFF)/ir/func/
@@ -386,7 +412,7 @@ handoff:
 	python3 scripts/handoff_views.py manifest --dir $(HANDOFF) --signoff $(SIGNOFF_OUT) $(HANDOFF_TAGS)
 
 # Continuous integration
-ci: mutants formal variant_probe four_state route_layers_cases atpg_cases check early
+ci: mutants formal variant_probe four_state route_layers_cases atpg_cases io_ring_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)

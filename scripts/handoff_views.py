@@ -39,6 +39,8 @@ VIEWS += [
     ("test/undetected.txt", "every fault not detected, grouped by class"),
     ("test/pattern_sim.txt", "simulation of every pattern on the final netlist, mismatches per chunk"),
     ("test/timing_sim.txt", "the flush and the first capture patterns with sign-off's slow and fast delays"),
+    ("supply/io_supply.txt", "I/O supply: current per pad and per supply pad, pad ring drop per rail, simultaneous switching, package and board requirements"),
+    ("supply/io_supply.json", "the I/O supply figures in machine-readable form"),
 ]
 for workload, text in [("func", "functional workload, from sign-off"), ("shift", "shift workload at 1.25 x its power")]:
     VIEWS.append((f"ir/{workload}/report.txt", f"IR-drop report of the {text}"))
@@ -88,6 +90,7 @@ def check_inputs(options):
     required += [os.path.join(options.build, "final.v")]
     required += [os.path.join(options.atpg, name) for name in ("briar_vrc.stil", "coverage.txt", "undetected.txt", "pattern_sim.txt")]
     required += [os.path.join(options.atpg, "timing_sim", "timing_sim.txt")]
+    required += [os.path.join(options.io_supply, name) for name in ("io_supply.txt", "io_supply.json")]
     required += [os.path.join(options.signoff, "parasitics", f"{full}.spef") for full, _ in CORNERS.values()]
     required += [f"constraints/{mode}.sdc" for mode in MODES]
     for rail in RAILS:
@@ -121,6 +124,10 @@ def check_inputs(options):
     with open(timing_report) as handle:
         if handle.read().rstrip("\n").split("\n")[-1] != "TIMING PASS":
             fail(f"{timing_report} does not end with TIMING PASS")
+    supply_report = os.path.join(options.io_supply, "io_supply.txt")
+    with open(supply_report) as handle:
+        if handle.read().rstrip("\n").split("\n")[-1] != "IO SUPPLY PASS":
+            fail(f"{supply_report} does not end with IO SUPPLY PASS")
 
     report_path = os.path.join(options.signoff, "report.json")
     try:
@@ -195,13 +202,14 @@ def main():
     parser.add_argument("--build")
     parser.add_argument("--signoff")
     parser.add_argument("--atpg")
+    parser.add_argument("--io-supply")
     parser.add_argument("--dir")
     parser.add_argument("--run")
     parser.add_argument("--commit")
     options = parser.parse_args()
     if options.step == "inputs":
-        if not options.build or not options.signoff or not options.atpg:
-            fail("the input check needs --build, --signoff and --atpg")
+        if not options.build or not options.signoff or not options.atpg or not options.io_supply:
+            fail("the input check needs --build, --signoff, --atpg and --io-supply")
         check_inputs(options)
     else:
         if not options.dir or not options.signoff:
