@@ -6,7 +6,7 @@ The plan was reviewed twice before design work started. Every finding below
 was shown with a case that fails under the plan as it then stood, and the
 plan was changed for each one. Rows R1 to R9 come from the first review and
 S1 to S5 from the second. Row T1 was added with release 1.3, whose hand-off
-until then carried no test patterns. The runs named in the last column are testbench
+until then carried no test patterns, and row T2 with release 1.4. The runs named in the last column are testbench
 runs by their plusargs unless stated otherwise.
 
 A later change to the architecture gets the same review before it is built.
@@ -177,3 +177,19 @@ A later change to the architecture gets the same review before it is built.
        fast corners' delays.
      - make atpg, make pattern_sim (both in make signoff), make timing_sim,
        make fault_check, make atpg_cases
+   * - T2
+     - The I/O supply is not analysed
+     - Sign-off's IR drop covers the core's VDD and VSS and leaves out the
+       pads' own current. The 21 outputs charge 10 pF board loads from
+       IOVDD, and on the east side 17 of them switch on the same dose_clk
+       edge with one IOVDD and one IOVSS pad beside them. Neither the ring's
+       drop nor the ground bounce, and so neither the package inductance nor
+       the board decoupling, is known.
+     - high
+     - The pad currents, a resistor model of the ring and an ngspice
+       simulation of the east side's switching with the kit's pad netlists
+       give the drop per rail, the current per supply pad and the largest
+       inductance per I/O supply pin. The bounce limit, 1.30 nH at the fast
+       corner, is below the usual wire-bond range and stays open with the
+       package requirement.
+     - make io_supply (in make signoff), make io_ring_cases

@@ -9,15 +9,16 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.3, commit ``72d94ca``, built by run full31 from a clean
+This is release 1.4, commit ``d0168ce``, built by run full32 from a clean
 checkout with an empty build folder. The chip is signed off: sign-off and
 its release bars both ended SIGNOFF PASS. Its figures are collected under
-Figures of release 1.3 and Limitations.
+Figures of release 1.4 and Limitations.
 
-Release 1.3 keeps the RTL, constraints and layout of release 1.2 (commit
+Release 1.4 keeps the RTL, constraints and layout of release 1.2 (commit
 ``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds the
-stuck-at test patterns, their coverage and their simulation to the hand-off
-views (see Test patterns). Release 1.2 had changed the layout of release 1.1
+I/O supply analysis with the package and board requirement (see Package and
+board), and release 1.3 (commit ``72d94ca``) added the stuck-at test
+patterns, their coverage and their simulation (see Test patterns). Release 1.2 had changed the layout of release 1.1
 (commit ``29fe581``) on the same RTL: it added the spare cells below, and the
 tester changes the scan inputs 10 to 20 ns after the group edge instead of 0
 to 8 ns (see the tester set-up).
@@ -69,8 +70,50 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.3. Both rest on Liberty power tables and
+are in Figures of release 1.4. Both rest on Liberty power tables and
 simulated activity.
+
+Package and board
+=================
+
+The I/O supply analysis (``make io_supply``, the specification's Pad ring
+supply section) sets these requirements. Its report is ``supply/io_supply.txt``
+among the hand-off views, and the figures below are from run full32.
+
+.. table:: Package and board requirements
+
+   ==================================  =================================================
+   item                                requirement
+   ==================================  =================================================
+   inductance of each I/O supply pin   at most 1.30 nH (bond wire and lead), set by the
+                                       dose port switching at the fast corner
+   IOVDD decoupling                    at least 12 nF of low-inductance capacitance at
+                                       the east side's IOVDD and IOVSS pins (an estimate,
+                                       below)
+   average current per I/O supply pad  up to 3.3 mA (u_pad_iovdd_e0) and 2.9 mA
+                                       (u_pad_iovss_e0) at 1.25 x the shift workload
+   peak current per I/O supply pad     up to 88 mA (u_pad_iovdd_e0) and 109 mA
+                                       (u_pad_iovss_e0) when every dose output switches
+   ==================================  =================================================
+
+The inductance limit is the binding one. When dose_data[15:0] and dose_clk
+switch together into 10 pF each, the ground bounce at the east IOVSS pad
+reaches the input pad's switching point less 0.1 V at 1.30 nH per pin at the
+fast corner, 2.82 nH at typical and 7.71 nH at slow. A wire-bonded package
+usually gives 1 to 10 nH per pin, so you must choose a package with short
+supply leads and bond each I/O supply pad with enough parallel wires to stay
+under 1.30 nH. At 5 nH the quiet output (dose_valid held low) already
+reaches 0.53 V at its board node at the fast corner, above the 0.51 V budget.
+The simulation takes the board supply as ideal at the package pins. One edge
+of every east output moves 17 x 10 pF x 3.6 V = 612 pC, so 12 nF keeps the
+board's own droop under 50 mV, which is why the decoupling must sit at those
+pins.
+
+The static drop of the ring is no concern: 0.18 mV on IOVDD and 0.30 mV on
+IOVSS at 1.25 times the shift workload, and no segment carries more than
+2.6% of the kit's current-density limit. The pads also draw 0.03 mA from
+VDD, which sign-off's IR drop leaves out, about 0.005 mA per VDD pad against
+several mA of core current per pad.
 
 Clocks
 ======
@@ -339,6 +382,9 @@ with a manifest that names every file. Once ``make signoff`` has run,
    ``ir/shift/report.txt``               scaling, limit and activity source)
    ``ir/*/VDD_drop.png``,                drop maps of both rails for each workload
    ``ir/*/VSS_drop.png``
+   ``supply/io_supply.txt``,             the I/O supply: current per pad and per supply pad, the
+   ``supply/io_supply.json``             pad ring's drop per rail, the switching figures, and the
+                                         package and board requirement
    ====================================  ============================================================
 
 ``make handoff`` takes the final database and GDS as built and stops if they
@@ -353,15 +399,15 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.3
+Figures of release 1.4
 ======================
 
-The figures below come from run full31, ``make signoff`` from a clean
-checkout of commit ``72d94ca`` with an empty build folder, with extracted
+The figures below come from run full32, ``make signoff`` from a clean
+checkout of commit ``d0168ce`` with an empty build folder, with extracted
 parasitics. Its final DEF and netlist equal those of release 1.2's run
-full30, and so do the figures of the layout.
+full30 and release 1.3's run full31, and so do the figures of the layout.
 
-.. table:: Figures of release 1.3 (run full31)
+.. table:: Figures of release 1.4 (run full32)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -381,6 +427,10 @@ full30, and so do the figures of the layout.
    static IR drop, functional workload             0.138% at 24.92 mW                        1.6% at its power
    static IR drop, shift workload                  0.145% VDD, 0.120% VSS at 1.25 x          2% at 1.25 x power
                                                    30.36 mW
+   static IR drop, IOVDD and IOVSS ring            0.175 mV, 0.303 mV at 1.25 x 5.25 mA      2% at 1.25 x
+                                                   (shift, fast)                             current
+   largest inductance per I/O supply pin           1.30 nH at fast, 2.82 nH at typical,      usual 1 to 10 nH
+                                                   7.71 nH at slow                           (open)
    chain lengths                                   575 to 591 flops (2.8%)                   within 5%
    spare gates and flops                           737 in 67 groups, 1.88% of the other
                                                    standard cells
@@ -398,8 +448,16 @@ full30, and so do the figures of the layout.
 Limitations
 ===========
 
-The figures here are from run full31 (release 1.3, commit ``72d94ca``)
+The figures here are from run full32 (release 1.4, commit ``d0168ce``)
 unless an item names another run.
+
+* Simultaneous switching of the dose port keeps the ground bounce within
+  the input pad's switching point less 0.1 V only up to 1.30 nH per I/O
+  supply pin at the fast corner, below the 1 to 10 nH of a usual wire-bonded
+  package (see Package and board). Weaker sg13g2_IOPadOut4mA dose outputs
+  would raise the limit to 3.17 nH and an added east supply pair to
+  1.47 nH; neither was built. The budget rests on a DC sweep of the input
+  pad, since the kit's I/O documents give no threshold.
 
 * Stuck-at test coverage is 96.79% of the collapsed faults, short of the
   98% target. The faults that the patterns do not detect are listed by
@@ -429,7 +487,7 @@ unless an item names another run.
   group edge; the scan-in paths themselves hold by 9.4 ns or more there.
 * spi_sclk's skew, 0.540 ns, is the closest to the 0.6 ns limit.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. Run full31's own sign-off ran
+  DRC rules on a chip of over 10,000 cells. Run full32's own sign-off ran
   them and found no marker.
 * The spare groups stay 50 um or more from every memory, so a fix to the
   logic in the channel between u_seg_hi and u_seg_lo takes spares from

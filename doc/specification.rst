@@ -971,6 +971,52 @@ workloads, the functional peak and shift with random data. It is judged as
 The functional workload's activity comes from the testbench's workload run,
 and the shift workload's from a shift simulation of the final netlist.
 
+Pad ring supply
+---------------
+
+The IOVDD and IOVSS rails run through every pad cell, corner and I/O filler
+on Metal3 to TopMetal2, so the ring closes around the die. Five IOVDD and
+four IOVSS pads feed it (see the Pad ring table). The output pads charge
+their 10 pF board loads from IOVDD and discharge them into IOVSS, and the
+input pads draw almost nothing from IOVDD. Every pad also draws a small
+current from the core VDD for its level shifters.
+
+The 2% static-drop limit holds for each ring rail as for the core rails, at
+1.25 times the higher workload. ``make io_supply`` checks it in ``make
+signoff`` from the final DEF and the kit's views:
+
+#. Each pad's average current per workload and corner comes from the toggle
+   rate of its port, C x V per edge into 10 pF, and the kit's I/O Liberty
+   for the pad's own internal and leakage power. The functional rates are
+   those that sign-off's power reads (dose_clk toggles every cycle at
+   57.5 MHz). The shift rates come from the shift workload's VCD, in which
+   every output toggles at about 12.5 MHz.
+#. The ring is solved as a resistor network with one node per cell and
+   layer. The rail strips come from the kit's I/O LEF, sheet and cut
+   resistances from the technology LEF, and the via cuts between the layers
+   of each cell from the kit's I/O GDS. The supply pads are ideal sources at
+   their bond pads, and every other pad is a current sink at its place.
+#. The east side's simultaneous switching is simulated in ngspice with the
+   kit's pad netlists and device models, the ring resistances of step 2 and
+   an inductance L per pin (bond wire and lead), swept from 1 to 10 nH.
+
+The shift workload governs, at 5.25 mA of IOVDD current at the fast corner
+(3.6 V), against 2.75 mA for the functional one. At 1.25 times that, the
+worst drop is 0.18 mV on IOVDD and 0.30 mV on IOVSS, below 0.01% of the
+supply.
+
+Simultaneous switching is the binding limit. The budget is the input pad's
+switching point (0.56 to 0.61 V from slow to fast, found by a DC sweep of
+sg13g2_IOPadIn, since the kit's I/O documents give none) less 0.1 V. When
+dose_data[15:0] and dose_clk switch together, the ground bounce at the east
+IOVSS pad stays within that budget up to 1.30 nH per I/O supply pin at the
+fast corner, 2.82 nH at typical and 7.71 nH at slow. Wire-bonded packages
+usually give 1 to 10 nH per pin, so the package requirement in the
+integration notes applies. sg13g2_IOPadOut4mA on the dose outputs raises the
+fast-corner limit to 3.17 nH, and an added east IOVDD and IOVSS pair to
+1.47 nH. Neither reaches the usual range alone, and the east side has no room
+for the pair.
+
 Timing constraints
 ==================
 

@@ -55,3 +55,5 @@ row comes from the sign-off run with extracted parasitics.
    "int31, ATPG and pattern simulation on a copy of full30's build", "0e41d8b, then fa9165b and 72d94ca", "ATPG, pattern simulation, timing simulation, hand-off views, fault injection (final netlist of full30)", n/a, n/a, n/a, n/a, n/a, n/a, atpg_01.rst
    "full31 at fa9165b", fa9165b, "clock tree stage: stopped to restart at the corrected fault classes", n/a, n/a, n/a, n/a, n/a, n/a, signoff_14.rst
    "full31, release 1.3 from an empty build", 72d94ca, "GDS, full sign-off (PASS), ATPG and pattern simulation (0 mismatches), timing simulation (PASS), then --release (PASS); routed DEF, final DEF and netlist equal to full30", +0.328, 0, +0.040, 0, 0, "665,622", signoff_14.rst
+   "io31, I/O supply on full31's build", d0168ce, "make io_supply on release 1.3's final DEF, activity and shift VCD: ring drop PASS, bounce over budget above 1.30 nH (fast)", n/a, n/a, n/a, n/a, n/a, n/a, io_supply_01.rst
+   "full32, release 1.4 from an empty build", d0168ce, "GDS, full sign-off (PASS), I/O supply analysis, then --release (PASS); routed DEF, final DEF and netlist equal to full31", +0.328, 0, +0.040, 0, 0, "665,622", signoff_15.rst
