@@ -17,7 +17,7 @@ BUILD := build/briar_vrc
 # Stamp every source by its content
 # A fresh checkout gives every file a new date, so stages depend on these stamps, which change only when a file's content does.
 STAMPS := build/stamps
-SOURCES := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.tcl flow/*.mk flow/*.py scripts/*.py atpg/*.py))
+SOURCES := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.tcl flow/*.mk flow/*.py scripts/*.py atpg/*.py atpg/*.c))
 $(shell mkdir -p $(STAMPS); for file in $(SOURCES); do stamp=$(STAMPS)/$$(echo $$file | tr / _).sha; sum=$$(sha256sum $$file | cut -d' ' -f1); if [ ! -f $$stamp ] || [ "$$(cat $$stamp)" != "$$sum" ]; then echo $$sum > $$stamp; fi; done)
 stamp = $(foreach file,$(1),$(STAMPS)/$(subst /,_,$(file)).sha)
 ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -258,7 +258,7 @@ shift_sim: $(SHIFT_DB) scan/chains.txt
 SHIFT_IR_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/8_route.odb)
 SHIFT_CYCLES ?= 4000
 
-$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv tb/kit_cells.sv scripts/shift_sim.sh scripts/kit_models.sh
+$(BUILD)/shift_activity.vcd: $(SHIFT_IR_DB) scan/chains.txt tb/shift_tb.sv tb/kit_cells.sv scripts/shift_sim.sh scripts/chain_lengths.sh scripts/kit_models.sh
 	scripts/shift_sim.sh --db $(SHIFT_IR_DB) --chains scan/chains.txt --random $(SHIFT_CYCLES) --vcd $@ \
 	    --work $(BUILD)/shift_activity 2>&1 | tee $(BUILD)/logs/shift_activity.log
 
@@ -276,10 +276,10 @@ shift_ir: $(BUILD)/shift_activity.vcd $(SHIFT_IR_DB) scripts/shift_ir.tcl
 ATPG := build/atpg
 ATPG_NETLIST ?= $(BUILD)/final.v
 ATPG_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ATPG_SOURCES := $(sort $(wildcard atpg/*.py))
+ATPG_SOURCES := $(sort $(wildcard atpg/*.py atpg/*.c))
 RUN_SEED ?= 1
 
-$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/coverage.txt $(ATPG)/undetected.txt &: $(ATPG_NETLIST) scan/chains.txt scan/test_pins.txt $(call stamp,$(ATPG_SOURCES))
+$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/detected.txt $(ATPG)/coverage.txt $(ATPG)/undetected.txt &: $(ATPG_NETLIST) scan/chains.txt scan/test_pins.txt $(call stamp,$(ATPG_SOURCES))
 	mkdir -p $(ATPG) $(BUILD)/logs
 	python3 -m atpg.run --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) --chains scan/chains.txt --pins scan/test_pins.txt \
 	    --out $(ATPG) --jobs $(NUM_CORES) --seed $(RUN_SEED) 2>&1 | tee $(BUILD)/logs/atpg.log
@@ -293,20 +293,29 @@ pattern_sim: $(ATPG)/briar_vrc.stil
 	scripts/pattern_sim.sh --netlist $(ATPG_NETLIST) --stil $(ATPG)/briar_vrc.stil --chains scan/chains.txt --pins scan/test_pins.txt \
 	    --work $(ATPG)/pattern_sim --report $(ATPG)/pattern_sim.txt --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/pattern_sim.log
 
-# The chain flush and the first capture patterns with sign-off's delays at the slow and fast corners
+# The chain flush, the first capture patterns and a reset pattern with sign-off's delays at the slow and fast corners
 timing_sim: $(ATPG)/patterns.txt
 	scripts/timing_sim.sh --db $(BUILD)/final.odb --patterns $(ATPG)/patterns.txt --spef-dir $(SIGNOFF_OUT)/parasitics \
 	    --work $(ATPG)/timing_sim --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/timing_sim.log
 
 # Faults drawn from the fault list and injected one at a time into the netlist simulation
 fault_check: $(ATPG)/patterns.txt
-	python3 scripts/fault_inject.py --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.txt --patterns $(ATPG)/patterns.txt \
+	python3 scripts/fault_inject.py --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.txt --kinds $(ATPG)/detected.txt \
+	    --patterns $(ATPG)/patterns.txt \
 	    --work $(ATPG)/fault_check --jobs $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/fault_check.log
 
-# The ATPG on its own small cases, and the SAT engine against brute force on random circuits
+# The ATPG and the flush simulation on their own small cases, the SAT engine against brute force on random circuits,
+# and the SRAM model against the kit's model, which must also catch a model with its bit write mask broken
 atpg_cases:
 	python3 -m atpg.check_cases
 	python3 tests/test_sat.py
+	python3 -m atpg.check_memory --work build/check_memory
+	mkdir -p build/check_memory_broken
+	python3 -m atpg.check_memory --work build/check_memory_broken --break-mask > build/check_memory_broken/check.log 2>&1; \
+	  status=$$?; cat build/check_memory_broken/check.log; \
+	  [ $$status != 0 ] && grep -q '^  mismatch: ' build/check_memory_broken/check.log \
+	  || { echo 'atpg_cases: the broken memory model was not caught by its mismatches'; exit 1; }
+	echo 'atpg_cases: the broken memory model fails as it must'
 
 # I/O supply of the pad ring
 # The pad currents come from the functional activity that sign-off's power read and from the shift workload's VCD, so the target runs after sign-off and shift_ir.

@@ -27,7 +27,7 @@ def read_case(path):
             if not text or text.startswith('#'):
                 continue
             keyword, _, rest = text.partition(' ')
-            if keyword in ('netlist', 'chains', 'pins'):
+            if keyword in ('netlist', 'chains', 'pins', 'vectors'):
                 case[keyword] = os.path.join(os.path.dirname(path), rest.strip())
             elif keyword == 'options':
                 case['options'] = shlex.split(rest)
@@ -45,7 +45,7 @@ def read_case(path):
             elif keyword == 'fault':
                 fields = rest.split()
                 if len(fields) != 4 or fields[2] not in ('0', '1'):
-                    raise CaseError(f'{path}:{number}: expected "fault instance pin stuck class"')
+                    raise CaseError(f'{path}:{number}: expected "fault instance pin stuck class-or-verdict"')
                 case['faults'].append((fields[0], fields[1], int(fields[2]), fields[3]))
             else:
                 raise CaseError(f'{path}:{number}: cannot read {text!r}')
@@ -111,8 +111,62 @@ def compare(case, folder):
     return mismatches
 
 
+def read_verdicts(path):
+    verdicts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith('#') or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < 6 or fields[5] not in ('detected', 'unknown', 'undetected'):
+                raise CaseError(f'{path}:{number}: cannot read {line.strip()!r}')
+            verdicts[(fields[3], fields[4], int(fields[2]))] = fields[5]
+    return verdicts
+
+
+def run_seqsim_case(case, liberty, folder, timeout):
+    os.makedirs(folder, exist_ok=True)
+    faults = os.path.join(folder, 'faults.txt')
+    with open(faults, 'w') as handle:
+        handle.write('# instance pin stuck\n')
+        for instance, pin, stuck, _ in case['faults']:
+            handle.write(f'{instance} {pin} {stuck}\n')
+    verdicts = os.path.join(folder, 'verdicts.txt')
+    command = [sys.executable, '-m', 'atpg.seqsim', '--netlist', case['netlist'], '--liberty', liberty,
+               '--chains', case['chains'], '--pins', case['pins'], '--vectors', case['vectors'], '--faults', faults,
+               '--out', verdicts, '--work', os.path.join(folder, 'work')] + case['options']
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    try:
+        completed = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CaseError(f'atpg.seqsim did not finish within {timeout} s') from None
+    output = completed.stdout + completed.stderr
+    if completed.returncode != 0 or 'SEQSIM DONE' not in output:
+        raise CaseError(f'atpg.seqsim exited with {completed.returncode}:\n{output}')
+    found = read_verdicts(verdicts)
+    mismatches = []
+    for instance, pin, stuck, expected in case['faults']:
+        verdict = found.get((instance, pin, stuck))
+        if verdict is None:
+            raise CaseError(f'fault {instance}/{pin} stuck-at {stuck} has no verdict')
+        if verdict != expected:
+            mismatches.append(f'{instance}/{pin} stuck-at {stuck}: expected {expected}, found {verdict}')
+    return mismatches
+
+
 def run_case(case, liberty, work, timeout):
     folder = os.path.join(work, case['name'])
+    if 'vectors' in case:
+        mismatches = run_seqsim_case(case, liberty, folder, timeout)
+        if case['result'] == 'fail':
+            if not mismatches:
+                raise CaseError('every verdict matched, but this case lists a wrong verdict on purpose')
+            return 'mismatch reported as expected: ' + '; '.join(mismatches)
+        if case['result'] != 'pass':
+            raise CaseError(f'result {case["result"]} is not used with vectors')
+        if mismatches:
+            raise CaseError('verdict mismatch: ' + '; '.join(mismatches))
+        return f'{len(case["faults"])} flush verdicts match'
     command = [sys.executable, '-m', 'atpg.run', '--netlist', case['netlist'], '--liberty', liberty,
                '--chains', case['chains'], '--pins', case['pins'], '--out', folder, '--seed', '1'] + case['options']
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -152,9 +206,10 @@ def main(argv=None):
     if not os.path.isfile(arguments.liberty):
         print(f'check_cases: Liberty {arguments.liberty} not found')
         return 1
-    paths = sorted(glob.glob(os.path.join(arguments.cases, 'atpg_*.expect')))
+    paths = sorted(glob.glob(os.path.join(arguments.cases, 'atpg_*.expect'))
+                   + glob.glob(os.path.join(arguments.cases, 'seqsim_*.expect')))
     if not paths:
-        print(f'check_cases: no atpg_*.expect files in {arguments.cases}')
+        print(f'check_cases: no atpg_*.expect or seqsim_*.expect files in {arguments.cases}')
         return 1
     # Run every case in a scratch folder
     failures = 0

@@ -1,6 +1,7 @@
 # Stuck-at fault list
 
 import heapq
+import importlib
 
 from .liberty import expression_variables, parse_expression, truth_table
 from .simulate import Simulator, constant_values, depends_on, table_value
@@ -296,32 +297,182 @@ def stagger_detections(model, fault_list, candidates):
     return found, group_enables
 
 
+# Flush detection
+
+def flush_verdicts(model, fault_list, classes, options=None, progress=print):
+    """Verdicts of the sequential flush simulation, a Result per class, and the source of the decision.
+
+    The verdicts are None when the tracing rule decides: asked for with flush_rule, or atpg.seqsim lacks
+    flush_detections. A simulator that is present and fails stops the run.
+    """
+    if options is not None and getattr(options, 'flush_rule', False):
+        return None, 'fallback: tracing rule (chosen with --flush-rule)'
+    try:
+        seqsim = importlib.import_module(f'{__package__}.seqsim')
+    except ModuleNotFoundError as error:
+        if error.name != f'{__package__}.seqsim':
+            raise
+        seqsim = None
+    if seqsim is None or not hasattr(seqsim, 'flush_detections'):
+        reason = 'no atpg.seqsim' if seqsim is None else 'atpg.seqsim has no flush_detections'
+        return None, f'fallback: tracing rule ({reason})'
+    if options is None:
+        raise RuntimeError('the flush simulation needs the run options')
+    try:
+        return seqsim.flush_detections(model, fault_list, classes, options, progress)
+    except (OSError, seqsim.SimulationError, seqsim.memory.SramError) as error:
+        raise RuntimeError(f'flush simulation failed: {error}') from None
+
+
+def scan_enable_member(model, fault_list, fault_class):
+    """Model site of a scan flop's scan enable stuck-at 0 among the class members, or None."""
+    for identifier in fault_class.members:
+        fault = fault_list.faults[identifier]
+        if fault.stuck == 0 and model.scan_enable_pins.get(fault.instance) == fault.pin:
+            return model_site(model, fault)
+    return None
+
+
+def finding_cause(model, fault_list, fault_class, reason, cells, resettable):
+    """Kind of pin the tracing rule claims, for grouping the findings."""
+    for identifier in fault_class.members:
+        fault = fault_list.faults[identifier]
+        if fault.instance in model.scan_flops:
+            cleared = 'cleared' if fault.instance in resettable else 'not cleared'
+            return f'{reason}: {fault.pin} of a scan flop {cleared} by test_setup'
+    fault = fault_list.faults[fault_class.representative]
+    cell = cells.get(fault.instance, 'cell')
+    return f'{reason}: {fault.pin} of {cell}'
+
+
+def classify_flush(model, fault_list, candidates, options=None, progress=print):
+    """Mark DI from the flush; return the source of the decision and the findings as (class, cause)."""
+    faults = fault_list.faults
+    claims = flush_claims(model)
+    listed = {}
+    for fault_class in fault_list.classes:
+        reasons = [claims.get((faults[i].instance, faults[i].pin, faults[i].stuck)) for i in fault_class.members]
+        reasons = [reason for reason in reasons if reason]
+        if reasons:
+            listed[id(fault_class)] = (fault_class, reasons[0])
+    others = [fault_class for fault_class in fault_list.classes if id(fault_class) not in listed]
+    found, group_enables = stagger_detections(model, fault_list, others)
+    for fault_class in found:
+        listed[id(fault_class)] = (fault_class, 'shift clock control')
+    progress(f'faults: the tracing rule lists {len(listed)} classes, {len(found)} of them through '
+             f'{len(group_enables)} group gate enables and the stagger count')
+    pending = [fault_class for fault_class in candidates if id(fault_class) not in listed]
+    classes = [entry[0] for entry in listed.values()] + pending
+    verdicts, source = flush_verdicts(model, fault_list, classes, options, progress)
+
+    # Fall back to the tracing rule
+    if verdicts is None:
+        progress(f'faults: {source}: DI for {len(listed)} classes; {len(pending)} candidates stay undetected')
+        for fault_class, reason in listed.values():
+            fault_class.status, fault_class.proof = 'DI', 'flush: ' + reason
+        return source, []
+
+    # Take the simulation's verdicts
+    # UU and BL come from the capture model, which has no clock network, so a clock pin fault the flush detects
+    # was only out of that model's reach; a tied or redundant class that the flush detects is a contradiction.
+    superseded = {}
+    for fault_class, result in zip(classes, verdicts):
+        if result.detected and fault_class.status in ('UU', 'BL'):
+            key = f'{fault_class.status} ({fault_class.proof})'
+            superseded[key] = superseded.get(key, 0) + 1
+    for key, count in sorted(superseded.items()):
+        progress(f'faults: the flush simulation detects {count} classes of the capture model\'s {key}')
+    contradicted = [fault_class for fault_class, result in zip(classes, verdicts)
+                    if result.detected and fault_class.status in ('TI', 'RE')]
+    if contradicted:
+        examples = ', '.join(f'{faults[c.representative].instance}/{faults[c.representative].pin} '
+                             f'stuck-at {faults[c.representative].stuck} {c.status}' for c in contradicted[:5])
+        raise RuntimeError(f'the flush simulation detects {len(contradicted)} classes proved undetectable, '
+                           f'for example {examples}')
+    cells = {gate.name: gate.cell for gate in model.gates if gate.cell != 'capture'}
+    tie_values = constant_values(model, model.tie_constants)
+    resettable = set()
+    for (name, pin), _ in model.reset_paths.items():
+        net = fault_list.pin_net.get((name, pin))
+        if net in model.net_index and tie_values[model.net_index[net]] is None:
+            resettable.add(name)
+    constants = dict(model.tie_constants)
+    constants.update(model.test_mode_constants)
+    findings = []
+    proved = unproved = 0
+    for fault_class, result in zip(classes, verdicts):
+        entry = listed.get(id(fault_class))
+        rule = f'; the tracing rule lists it ({entry[1]})' if entry else ''
+        if result.detected:
+            fault_class.status, fault_class.proof = 'DI', 'sequential flush simulation'
+            continue
+        if result.possible:
+            fault_class.status = 'PD'
+            fault_class.proof = 'sequential flush simulation: only X in the faulty machine' + rule
+            outcome = 'only X in the faulty machine (PD)'
+        elif entry is None:
+            continue
+        else:
+            site = scan_enable_member(model, fault_list, fault_class)
+            silent = None
+            if site is not None:
+                # Import the SAT engine here so that runs with --no-sat need no SAT solver package
+                from . import sat
+                silent = sat.input_fault_silent(model, site[1], site[2], site[3], constants)
+            if silent:
+                proved += 1
+                fault_class.status = 'RE'
+                fault_class.proof = ('SAT: the captured value is the same with scan enable stuck-at 0 under '
+                                     'test_mode=1 (D equals SCD)')
+                outcome = 'no effect; D equals SCD under test_mode=1, proved by SAT (RE)'
+            else:
+                if site is not None:
+                    unproved += 1
+                note = f' ({result.note})' if result.note else ''
+                fault_class.status = 'ND'
+                fault_class.proof = f'sequential flush simulation: no effect at any strobe{note}' + rule
+                outcome = ('no effect; D and SCD not proved equal (ND)' if site is not None
+                           else 'no effect at any strobe (ND)')
+        if entry is not None:
+            cause = finding_cause(model, fault_list, fault_class, entry[1], cells, resettable)
+            findings.append((fault_class, f'{cause}; {outcome}'))
+    counts = count_classes(fault_list)
+    progress(f'faults: the flush simulation detects {sum(1 for result in verdicts if result.detected)} of '
+             f'{len(classes)} classes ({len(listed)} listed by the tracing rule, {len(pending)} candidates); '
+             f'{len(findings)} listed classes not detected; scan enable stuck-at 0 proved redundant {proved}, '
+             f'not proved {unproved}; PD {counts.get("PD", 0)}')
+    return source, findings
+
+
 # Structural classes
 
-def open_paths(model, capture_values, site, observe_set, blackbox_set):
-    """Open paths from the site to observe points and to black-box inputs, the site value unknown."""
+def open_paths(model, values, site, targets):
+    """Kinds of target reached by an open path from the site, the site value unknown.
+
+    targets maps net to a kind; the result is the set of kinds reached.
+    """
     net, gate, position, _ = site
-    values = {}
+    changed = {}
     pending = []
 
     def value(source):
-        return values.get(source, capture_values[source])
+        return changed.get(source, values[source])
 
-    def schedule(changed):
-        for reader in model.fanout[changed]:
+    def schedule(source):
+        for reader in model.fanout[source]:
             heapq.heappush(pending, reader)
 
     # Free the site and settle its fanout cone
     if gate < 0:
-        values[net] = None
+        changed[net] = None
         schedule(net)
     else:
         start = model.gates[gate]
         known = [value(source) for source in start.inputs]
         known[position] = None
         output = table_value(start.table, len(known), known)
-        if output != capture_values[start.output]:
-            values[start.output] = output
+        if output != values[start.output]:
+            changed[start.output] = output
             schedule(start.output)
     done = set()
     while pending:
@@ -332,7 +483,7 @@ def open_paths(model, capture_values, site, observe_set, blackbox_set):
         current = model.gates[index]
         output = table_value(current.table, len(current.inputs), [value(source) for source in current.inputs])
         if output != value(current.output):
-            values[current.output] = output
+            changed[current.output] = output
             schedule(current.output)
 
     # Walk forward through inputs that can still change the output
@@ -342,16 +493,15 @@ def open_paths(model, capture_values, site, observe_set, blackbox_set):
         start = model.gates[gate]
         known = [value(source) for source in start.inputs]
         if not depends_on(start.table, len(known), known, position):
-            return False, False
+            return set()
         frontier = [start.output]
     seen = set(frontier)
-    to_observe = to_blackbox = False
-    while frontier:
+    reached = set()
+    kinds = set(targets.values())
+    while frontier and reached != kinds:
         current = frontier.pop()
-        to_observe = to_observe or current in observe_set
-        to_blackbox = to_blackbox or current in blackbox_set
-        if to_observe and to_blackbox:
-            break
+        if current in targets:
+            reached.add(targets[current])
         for index in model.fanout[current]:
             reader = model.gates[index]
             if reader.output in seen:
@@ -361,19 +511,59 @@ def open_paths(model, capture_values, site, observe_set, blackbox_set):
                    for pin, source in enumerate(reader.inputs)):
                 seen.add(reader.output)
                 frontier.append(reader.output)
-    return to_observe, to_blackbox
+    return reached
+
+
+def _sensitized(model, values, starts):
+    """Nets with a path to the starts that no constant side input blocks, and the gate inputs on those paths."""
+    marked = [False] * len(model.nets)
+    passable = set()
+    stack = list(starts)
+    for net in stack:
+        marked[net] = True
+    while stack:
+        net = stack.pop()
+        index = model.driver[net]
+        if index < 0:
+            continue
+        gate = model.gates[index]
+        known = [values[source] for source in gate.inputs]
+        for position, source in enumerate(gate.inputs):
+            if depends_on(gate.table, len(gate.inputs), known, position):
+                passable.add((index, position))
+                if not marked[source]:
+                    marked[source] = True
+                    stack.append(source)
+    return marked, passable
+
+
+def held_names(model, held_values, net, stuck):
+    """Held ports that on their own hold the net at the stuck value."""
+    return [port for port, values in held_values.items() if values[net] == stuck]
+
+
+def memory_proof(model):
+    disabled = [memory for memory in model.memories if not memory['enabled']]
+    pins = sorted({pin for memory in disabled for pin, _ in memory['enables']})
+    return (f'observable only at SRAM inputs; test_mode holds {"/".join(pins)} of those SRAMs at 0 and a disabled '
+            'memory ignores its inputs')
 
 
 def classify_structural(model, fault_list, progress=print):
     faults = fault_list.faults
-    nets = len(model.nets)
     tie_values = constant_values(model, model.tie_constants)
+    mode_values = constant_values(model, model.test_mode_constants)
     capture_values = constant_values(model, model.constants)
     shift_values = constant_values(model, model.shift_constants)
+    held_values = {}
+    for port, value in model.held_ports.items():
+        sources = dict(model.test_mode_constants)
+        sources[model.port_net[port]] = value
+        held_values[port] = constant_values(model, sources)
 
-    # Find nets with any path to an observe point
-    targets = set(model.observes) | set(model.blackbox_observes)
-    reach = [False] * nets
+    # Find nets with any path to an observe point or an SRAM input
+    targets = set(model.observes) | set(model.blackbox_observes) | set(model.disabled_observes)
+    reach = [False] * len(model.nets)
     stack = list(targets)
     for net in stack:
         reach[net] = True
@@ -387,58 +577,40 @@ def classify_structural(model, fault_list, progress=print):
                 reach[source] = True
                 stack.append(source)
 
-    # Find nets with a path that no constant side input blocks
-    def sensitized(starts):
-        marked = [False] * nets
-        passable = {}
-        stack = list(starts)
-        for net in stack:
-            marked[net] = True
-        while stack:
-            net = stack.pop()
-            index = model.driver[net]
-            if index < 0:
-                continue
-            gate = model.gates[index]
-            known = [capture_values[source] for source in gate.inputs]
-            for position, source in enumerate(gate.inputs):
-                if depends_on(gate.table, len(gate.inputs), known, position):
-                    passable[(index, position)] = True
-                    if not marked[source]:
-                        marked[source] = True
-                        stack.append(source)
-        return marked, passable
-
-    open_any, pass_any = sensitized(targets)
-    open_observe, pass_observe = sensitized(model.observes)
-
-    observe_set = set(model.observes)
-    blackbox_set = set(model.blackbox_observes)
-    claims = flush_claims(model)
+    kinds = {net: 'memory' for net in model.disabled_observes}
+    kinds.update({net: 'enabled memory' for net in model.blackbox_observes})
+    kinds.update({net: 'observe' for net in model.observes})
+    open_mode, pass_mode = _sensitized(model, mode_values, set(model.observes) | set(model.blackbox_observes))
+    open_capture, pass_capture = _sensitized(model, capture_values, model.observes)
+    memory_text = memory_proof(model)
     scan_flops = set(model.scan_flops)
     clocked_flops = {info['instance'] for info in model.counter_flops}
-    counts = {}
+    candidates = []
 
-    def settle(fault_class, status, proof):
-        fault_class.status = status
-        fault_class.proof = proof
-        counts[status] = counts.get(status, 0) + 1
+    def held_proof(names):
+        if names:
+            return 'held at the stuck value in capture by ' + ', '.join(f'{port}={model.held_ports[port]}'
+                                                                         for port in names)
+        return 'held at the stuck value in capture by the held ports together'
 
-    # Hold a site to its capture constant only where shift holds it there too
-    # A clock gate's test enable is 0 in capture but 1 in shift, where the fault can stop the gate's flops; no check
-    # here shows whether the flush sees that, so such a fault is left not detected rather than called blocked.
-    def settle_constant(fault_class, net, stuck):
-        if shift_values[net] == stuck:
-            settle(fault_class, 'BL', 'constant propagation: test-mode constant')
+    def settle_value(fault_class, net, stuck):
+        """Settle a site held at a constant; False when no constant holds it."""
+        if tie_values[net] == stuck:
+            fault_class.status, fault_class.proof = 'TI', 'constant propagation: tied'
+        elif mode_values[net] == stuck:
+            fault_class.status, fault_class.proof = 'BL', 'constant propagation: held by test_mode=1'
+        elif capture_values[net] == stuck:
+            fault_class.status = 'AU'
+            fault_class.proof = held_proof(held_names(model, held_values, net, stuck))
+            if shift_values[net] != stuck:
+                candidates.append(fault_class)
         else:
-            settle(fault_class, 'ND', 'held at the stuck value in capture only; its effect in shift is not checked')
+            return False
+        return True
 
     for fault_class in fault_list.classes:
-        reasons = [claims.get((faults[i].instance, faults[i].pin, faults[i].stuck)) for i in fault_class.members]
-        reasons = [reason for reason in reasons if reason]
-        if reasons:
-            settle(fault_class, 'DI', 'flush: ' + reasons[0])
-            continue
+        fault_class.status = None
+        fault_class.proof = ''
         site = fault_class.site
         fault = faults[fault_class.representative]
         if site is None:
@@ -453,45 +625,55 @@ def classify_structural(model, fault_list, progress=print):
             sequential = any(faults[i].instance in scan_flops or faults[i].instance in clocked_flops
                              for i in fault_class.members)
             if net is None:
-                settle(fault_class, 'UU', 'structure: pin not connected')
+                fault_class.status, fault_class.proof = 'UU', 'structure: pin not connected'
             elif not sequential:
-                settle(fault_class, 'UU', 'structure: no path to an observe point')
-            elif tie_values[net] == fault.stuck:
-                settle(fault_class, 'TI', 'constant propagation: tied')
-            elif capture_values[net] == fault.stuck:
-                settle_constant(fault_class, net, fault.stuck)
+                fault_class.status, fault_class.proof = 'UU', 'structure: no path to an observe point'
+            else:
+                settle_value(fault_class, net, fault.stuck)
             continue
         net, gate, position, stuck = site
-        if gate < 0:
-            end = net
-            blocked_any = not open_any[net]
-            blocked_observe = not open_observe[net]
-        else:
-            end = model.gates[gate].output
-            blocked_any = (gate, position) not in pass_any or not open_any[end]
-            blocked_observe = (gate, position) not in pass_observe or not open_observe[end]
+        end = net if gate < 0 else model.gates[gate].output
         if not reach[end]:
-            settle(fault_class, 'UU', 'structure: no path to an observe point')
-        elif tie_values[net] == stuck:
-            settle(fault_class, 'TI', 'constant propagation: tied')
-        elif capture_values[net] == stuck:
-            settle_constant(fault_class, net, stuck)
-        elif blocked_any or blocked_observe:
-            # Confirm with the site left free, since a side input held only by the site's own value does not block
-            to_observe, to_blackbox = open_paths(model, capture_values, site, observe_set, blackbox_set)
-            if not to_observe and not to_blackbox:
-                settle(fault_class, 'BL', 'constant propagation: every path blocked')
-            elif not to_observe:
-                settle(fault_class, 'AU', 'structure: observable only at black-box inputs')
+            fault_class.status, fault_class.proof = 'UU', 'structure: no path to an observe point'
+            continue
+        if settle_value(fault_class, net, stuck):
+            continue
 
-    # Simulate the stagger states for the shift clock control
-    candidates = [fault_class for fault_class in fault_list.classes if fault_class.status not in ('DI',)]
-    found, group_enables = stagger_detections(model, fault_list, candidates)
-    for fault_class in found:
-        if fault_class.status is not None:
-            counts[fault_class.status] -= 1
-        settle(fault_class, 'DI', 'flush: shift clock control')
-    progress(f'faults: {counts.get("DI", 0)} classes detected by the flush, {len(found)} of them '
-             f'through {len(group_enables)} group gate enables and the stagger count')
+        # Check the paths with the test-mode constants
+        if gate < 0:
+            blocked = not open_mode[net]
+        else:
+            blocked = (gate, position) not in pass_mode or not open_mode[end]
+        if blocked:
+            reached = open_paths(model, mode_values, site, kinds)
+            if not reached:
+                fault_class.status = 'BL'
+                fault_class.proof = 'constant propagation: every path blocked by test_mode=1'
+                continue
+            if 'observe' not in reached and 'enabled memory' not in reached:
+                fault_class.status, fault_class.proof = 'BL', memory_text
+                continue
+            if 'observe' not in reached:
+                fault_class.status, fault_class.proof = 'AU', 'structure: observable only at enabled SRAM inputs'
+                continue
+
+        # Check the paths with the capture values of the held ports
+        if gate < 0:
+            blocked = not open_capture[net]
+        else:
+            blocked = (gate, position) not in pass_capture or not open_capture[end]
+        if blocked and 'observe' not in open_paths(model, capture_values, site, kinds):
+            names = [port for port, values in held_values.items()
+                     if 'observe' not in open_paths(model, values, site, kinds)]
+            fault_class.status = 'AU'
+            fault_class.proof = ('every path blocked in capture by ' + ', '.join(
+                f'{port}={model.held_ports[port]}' for port in names) if names
+                else 'every path blocked in capture by the held ports together')
+    return candidates
+
+
+def count_classes(fault_list):
+    counts = {}
+    for fault_class in fault_list.classes:
+        counts[fault_class.status] = counts.get(fault_class.status, 0) + 1
     return counts
-

@@ -1,5 +1,6 @@
 # Capture model
 
+import copy
 import fnmatch
 import itertools
 import re
@@ -113,7 +114,7 @@ def read_pins(path):
 # Model build
 
 class _Builder:
-    def __init__(self, module, cells, chains, pins, holds, idles, clock_signal, blackbox, progress):
+    def __init__(self, module, cells, chains, pins, holds, idles, clock_signal, blackbox, reset_port, progress):
         self.module = module
         self.cells = cells
         self.chains = chains
@@ -122,6 +123,7 @@ class _Builder:
         self.idles = dict(idles)
         self.clock_signal = clock_signal
         self.blackbox = blackbox
+        self.reset_port = reset_port
         self.progress = progress
         self.model = Model()
 
@@ -243,6 +245,8 @@ class _Builder:
         self.test_mode_port = self.pins['test_mode'][0]
         self.scan_enable_port = self.pins['scan_en'][0]
         self.clock_port = self.pins[self.clock_signal][0]
+        if self.reset_port is not None and self.reset_port not in self.holds:
+            self.fail(f'reset port {self.reset_port} has no held value')
         for port in list(self.holds) + list(self.idles):
             if port not in self.port_net or self.port_direction[port] != 'input':
                 self.fail(f'held port {port} is not an input of {module.name}')
@@ -277,6 +281,9 @@ class _Builder:
         model.clock_port = self.clock_port
         model.test_mode_port = self.test_mode_port
         model.scan_enable_port = self.scan_enable_port
+        model.held_ports = {port: value for port, value in self.capture_ports.items() if port != self.test_mode_port}
+        model.reset_port = self.reset_port
+        model.scan_in_ports = [self.scan_in_ports[chain] for chain in range(len(self.chains))]
         model.pad_of_port = dict(self.pad_of_port)
         model.pad_instances = set(self.pad_of_port.values())
         model.blackbox_instances = {instance.name for instance in self.macros}
@@ -403,16 +410,41 @@ class _Builder:
         driven.update(self.port_net[port] for port in self.module.input_bits())
         observed = set()
         unknown = set()
+        self.macro_inputs = {}
         for instance in self.macros:
+            inputs = self.macro_inputs.setdefault(instance.name, set())
             for bits in instance.connections.values():
                 for bit in bits:
                     net = model.net(bit)
                     if net in driven:
                         observed.add(net)
+                        inputs.add(net)
                     else:
                         unknown.add(net)
         model.blackbox_observes = sorted(observed)
         model.unknowns.extend(sorted(unknown))
+
+    def classify_memories(self):
+        """Keep SRAM inputs as observe points only where test mode leaves the memory enable free."""
+        model = self.model
+        model.memories = []
+        enabled_inputs = set()
+        disabled_inputs = set()
+        for instance in self.macros:
+            enables = []
+            for pin, bits in sorted(instance.connections.items()):
+                if re.fullmatch(r'[A-Z]_MEN', pin) and len(bits) == 1:
+                    enables.append((pin, self.mode_values[model.net(bits[0])]))
+            enabled = not enables or any(value != 0 for _, value in enables)
+            model.memories.append({'instance': instance.name, 'cell': instance.cell, 'enables': enables,
+                                   'enabled': enabled})
+            (enabled_inputs if enabled else disabled_inputs).update(self.macro_inputs[instance.name])
+        model.blackbox_observes = sorted(enabled_inputs)
+        model.disabled_observes = sorted(disabled_inputs - enabled_inputs)
+        disabled = [memory for memory in model.memories if not memory['enabled']]
+        if disabled:
+            self.progress(f'model: {len(disabled)} of {len(model.memories)} SRAMs have every memory enable held at 0 '
+                          f'by test_mode, so their {len(model.disabled_observes)} input nets are not observed')
 
     def levelize(self):
         model = self.model
@@ -482,6 +514,9 @@ class _Builder:
         self.reset_values = constant_values(model, self.values_for(
             {self.test_mode_port: 1, self.scan_enable_port: 1}))
         model.shift_constants = self.values_for(self.shift_ports)
+        model.test_mode_constants = self.values_for({self.test_mode_port: 1})
+        self.mode_values = constant_values(model, model.test_mode_constants)
+        self.classify_memories()
 
     def trace_back(self, net, values, stop, path, sides):
         """Follow a net back through single-dependence gates; return (end net, inversion)."""
@@ -566,7 +601,10 @@ class _Builder:
                 self.clock_paths[instance.name] = trace
 
         # Append one capture node per scan flop
+        # The node also takes the flop's asynchronous reset pins, so that the reset tree has sites and a path to the
+        # captured value; the reset table gives the value the flop holds after a reset pulse without a clock.
         model.scan_flops = {}
+        self.reset_tables = {}
         for chain, names in enumerate(self.chains):
             for position, name in enumerate(names):
                 info = self.scan_flops[name]
@@ -574,20 +612,33 @@ class _Builder:
                 flop = info['cell'].flop
                 data = [self.connection(instance, pin) for pin in flop.next_state_inputs]
                 enables = self.clock_paths[name]['enables']
-                count = len(data) + 1 + len(enables)
+                resets = self.reset_pins.get(name, [])
+                first_reset = len(data) + 1 + len(enables)
+                count = first_reset + len(resets)
                 table = 0
+                reset_table = 0
                 for minterm in range(1 << count):
                     state = minterm >> len(data) & 1
                     enabled = all(minterm >> (len(data) + 1 + k) & 1 for k in range(len(enables)))
                     value = flop.next_state_table >> (minterm & ((1 << len(data)) - 1)) & 1 if enabled else state
+                    held = state
+                    for k, (_, _, active, reset_value) in enumerate(resets):
+                        if (minterm >> (first_reset + k) & 1) == active:
+                            value = held = reset_value
                     if value:
                         table |= 1 << minterm
+                    if held:
+                        reset_table |= 1 << minterm
                 captured = model.net(f'{name}/captured')
-                pins = list(flop.next_state_inputs) + [info['q_pin']] + [f'enable{k}' for k in range(len(enables))]
-                index = self.add_gate(Gate(name, 'capture', data + [info['q']] + enables, pins, captured,
-                                           'captured', table))
+                pins = (list(flop.next_state_inputs) + [info['q_pin']] + [f'enable{k}' for k in range(len(enables))]
+                        + [pin for pin, _, _, _ in resets])
+                inputs = data + [info['q']] + enables + [net for _, net, _, _ in resets]
+                index = self.add_gate(Gate(name, 'capture', inputs, pins, captured, 'captured', table))
                 for position_in, pin in enumerate(flop.next_state_inputs):
                     self.sites[(name, pin)] = ('branch', index, position_in)
+                for k, (pin, _, _, _) in enumerate(resets):
+                    self.sites[(name, pin)] = ('branch', index, first_reset + k)
+                self.reset_tables[index] = (reset_table, list(range(first_reset, count)))
                 self.sites[(name, info['q_pin'])] = ('stem', info['q'])
                 model.observes.append(captured)
                 model.scan_flops[name] = {'chain': chain, 'position': position, 'q': info['q'], 'gate': index,
@@ -604,11 +655,25 @@ class _Builder:
                                 'pins': {pin: self.connection(info['instance'], pin, required=False)
                                          for pin in info['cell'].inputs},
                                 'next_state_inputs': info['cell'].flop.next_state_inputs,
-                                'next_state_table': info['cell'].flop.next_state_table}
+                                'next_state_table': info['cell'].flop.next_state_table,
+                                'resets': self.asynchronous_pins(info['cell'])}
                                for info in self.nonscan_flops]
         model.clock_paths = self.clock_paths
+        model.reset_tables = dict(self.reset_tables)
         model.clock_pins = {name: self.cells[self.instance_of[name].cell].flop.clock for name in self.clock_paths}
         model.sites = self.sites
+
+    def asynchronous_pins(self, cell):
+        """Single-pin clear and preset of a flop as (pin, active value, value set)."""
+        found = []
+        for text, value in ((cell.flop.preset, 1), (cell.flop.clear, 0)):
+            if not text:
+                continue
+            tree = parse_expression(text)
+            variables = expression_variables(tree)
+            if len(variables) == 1:
+                found.append((variables[0], 1 if truth_table(tree, variables) >> 1 & 1 else 0, value))
+        return found
 
     def check_asynchronous(self, name, instance, cell):
         flop = cell.flop
@@ -623,9 +688,10 @@ class _Builder:
             if table_value(table, len(variables), values) != 0:
                 pins = ', '.join(variables)
                 self.fail(f'scan flop {name}: {label} ({pins}) is not held inactive by the capture constants')
-            if len(variables) == 1:
-                active = 1 if table >> 1 & 1 else 0
-                self.reset_pins.setdefault(name, []).append((variables[0], nets[0], active))
+            if len(variables) != 1:
+                self.fail(f'scan flop {name}: {label} of several pins ({pins}) is not supported')
+            active = 1 if table >> 1 & 1 else 0
+            self.reset_pins.setdefault(name, []).append((variables[0], nets[0], active, 0 if label == 'clear' else 1))
 
     def trace_scan_paths(self):
         model = self.model
@@ -682,7 +748,7 @@ class _Builder:
         model = self.model
         self.reset_paths = {}
         for name, entries in self.reset_pins.items():
-            for pin, net, active in entries:
+            for pin, net, active, _ in entries:
                 path = []
                 self.trace_back(net, self.reset_values, set(), path, [])
                 self.reset_paths[(name, pin)] = {'active': active, 'path': path}
@@ -790,5 +856,61 @@ class _Builder:
         model.counter_states = states
 
 
-def build_model(module, cells, chains, pins, holds, idles, clock_signal, blackbox, progress=print):
-    return _Builder(module, cells, chains, pins, holds, idles, clock_signal, blackbox, progress).build()
+def build_model(module, cells, chains, pins, holds, idles, clock_signal, blackbox, reset_port=None, progress=print):
+    return _Builder(module, cells, chains, pins, holds, idles, clock_signal, blackbox, reset_port, progress).build()
+
+
+# Reset pulse view
+
+def reset_view(model):
+    """The capture model with every clock held, the reset port active and the inputs at their shift values.
+
+    The capture nodes take their reset tables, so a scan flop's captured value is its reset value where its
+    asynchronous reset is active and its loaded value elsewhere. The inputs are the scan flops' loaded values.
+    """
+    if model.reset_port is None:
+        raise ModelError('no reset port given')
+    view = copy.copy(model)
+    view.gates = list(model.gates)
+    for index, (table, _) in model.reset_tables.items():
+        gate = model.gates[index]
+        view.gates[index] = Gate(gate.name, gate.cell, gate.inputs, gate.pins, gate.output, gate.out_pin, table)
+    order = [model.scan_flops[name] for chain in model.chains for name in chain['flops']]
+    view.inputs = [info['q'] for info in order]
+    view.observes = [info['captured'] for info in order]
+    view.constants = _procedure_constants(model, active=True)
+    view.release_constants = _procedure_constants(model, active=False)
+
+    # Check that the reset pins follow the reset port alone
+    values = constant_values(view, view.constants)
+    floating = [view.gates[index].name for index, (_, positions) in model.reset_tables.items()
+                if any(values[view.gates[index].inputs[position]] is None for position in positions)]
+    if floating:
+        raise ModelError(f'{len(floating)} scan flops have a reset pin that the reset pulse leaves unknown, '
+                         f'for example {floating[0]}')
+    view.reset_flops = sum(1 for index in model.reset_tables
+                           if values[model.gates[index].output] is not None)
+
+    # Find the state of the stagger counter after the pulse
+    view.counter_after = {}
+    for info in model.counter_flops:
+        after = None
+        for pin, active, value in info['resets']:
+            net = info['pins'].get(pin)
+            if net is not None and values[net] == active:
+                after = value
+        view.counter_after[info['instance']] = after
+    return view
+
+
+def _procedure_constants(model, active):
+    ports = dict(model.shift_ports)
+    ports[model.clock_port] = 0
+    for port in model.scan_in_ports:
+        ports[port] = 0
+    held = model.held_ports[model.reset_port]
+    ports[model.reset_port] = 1 - held if active else held
+    constants = dict(model.tie_constants)
+    for port, value in ports.items():
+        constants[model.port_net[port]] = value
+    return constants

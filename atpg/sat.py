@@ -500,3 +500,55 @@ def generate_many(model, faults, conflict_limit=CONFLICT_LIMIT, jobs=1, time_lim
     work = [(fault, conflict_limit, time_limit) for fault in faults]
     with multiprocessing.get_context("fork").Pool(jobs, init_worker, (model,)) as pool:
         return pool.map(_generate_one, work, chunksize=max(1, len(work) // (jobs * 16)))
+
+
+# Prove a gate input fault without effect on the gate output
+# The cone is encoded two-valued with every source outside the constants free, which over-approximates the
+# reachable states, so UNSAT is a proof for every cycle of the test.
+def input_fault_silent(model, gate_index, position, stuck, constants, conflict_limit=CONFLICT_LIMIT):
+    """True when no assignment makes the gate's output differ with input position stuck; None when aborted."""
+    variables = {}
+    clauses = []
+
+    def variable(net):
+        if net not in variables:
+            variables[net] = len(variables) + 2
+            pending.append(net)
+        return variables[net]
+
+    def encode(gate, inputs, output):
+        count = len(inputs)
+        if count > 16:
+            raise ValueError(f'gate {gate.name} has {count} inputs')
+        for minterm in range(1 << count):
+            clause = [-inputs[j] if minterm >> j & 1 else inputs[j] for j in range(count)]
+            clause.append(output if gate.table >> minterm & 1 else -output)
+            clauses.append(clause)
+
+    # Variable 1 is the constant true
+    pending = []
+    clauses.append([1])
+    gate = model.gates[gate_index]
+    good_inputs = [variable(net) for net in gate.inputs]
+    while pending:
+        net = pending.pop()
+        if net in constants:
+            clauses.append([variables[net] if constants[net] else -variables[net]])
+            continue
+        driver = model.driver[net]
+        if driver < 0 or model.gates[driver].cell == 'capture':
+            continue
+        source = model.gates[driver]
+        encode(source, [variable(item) for item in source.inputs], variables[net])
+    good = len(variables) + 2
+    faulty = good + 1
+    encode(gate, good_inputs, good)
+    faulty_inputs = list(good_inputs)
+    faulty_inputs[position] = 1 if stuck else -1
+    encode(gate, faulty_inputs, faulty)
+    clauses.append([good, faulty])
+    clauses.append([-good, -faulty])
+    status, _ = _run_solver(clauses, conflict_limit, None, SOLVER)
+    if status is None:
+        return None
+    return not status

@@ -2,7 +2,10 @@
 
 import argparse
 import os
+import random
 import sys
+
+from . import tester
 
 INPUT_PORTS = (["clk_core", "rst_n", "test_mode", "scan_en", "edge_clk"]
                + [f"edge_data[{bit}]" for bit in range(16)]
@@ -14,16 +17,7 @@ DEFAULTS = {"test_mode": "1", "rst_n": "1", "spi_cs_n": "1", "scan_en": "1"}
 CLOCK = "clk_core"
 FIXED_IN_CAPTURE = ("clk_core", "test_mode", "scan_en")
 CHAINS = 8
-GROUPS = 4
-RESET_CYCLES = 4
-
-SHIFT_PERIOD_NS = 10
-SHIFT_RISE_NS = 5
-SHIFT_STROBE_NS = 1
-CAPTURE_PERIOD_NS = 40
-CAPTURE_RISE_NS = 20
-CAPTURE_FALL_NS = 30
-CAPTURE_STROBE_NS = 12
+KINDS = ("flush", "capture", "reset")
 
 TABLE_SHIFT = "shift"
 TABLE_CAPTURE = "capture"
@@ -33,6 +27,7 @@ CAPTURE_INPUTS = "capture_inputs"
 CAPTURE_OUTPUTS = "capture_outputs"
 SETUP = "test_setup"
 CAPTURE = "capture"
+RESET = "reset"
 PATTERN_BLOCK = "briar_vrc_stuck_at"
 BURST = "briar_vrc_burst"
 TIMING = "briar_vrc_timing"
@@ -121,6 +116,41 @@ class PatternSet:
         self.patterns = []
 
 
+# Patterns file pieces shared by the ATPG and the flush simulation
+def pattern_header(title, comment, chains, inputs, outputs):
+    """Title, chain, inputs and outputs lines; chains holds (index, group, length, in port, out port)."""
+    lines = [f"# {title}", f"# {comment}"]
+    for index, group, length, scan_in, scan_out in chains:
+        lines.append(f"chain {index} group {group} length {length} in {scan_in} out {scan_out}")
+    lines.append("inputs " + " ".join(inputs))
+    lines.append("outputs " + " ".join(outputs))
+    return lines
+
+
+# Draw the flush loads
+# The second flush draws from seed + 7919, chain after chain, so that a run and its flush simulation agree bit for bit.
+def flush_loads(lengths, seed):
+    generator = random.Random(seed + 7919)
+    first = ["".join("0011"[index % 4] for index in range(length)) for length in lengths]
+    second = ["".join(str(generator.getrandbits(1)) for _ in range(length)) for length in lengths]
+    return [first, second]
+
+
+def chain_entries(model):
+    return [(chain["index"], chain["group"], len(chain["flops"]), chain["in_port"], chain["out_port"])
+            for chain in model.chains]
+
+
+def flush_pattern_lines(chains, seed):
+    lines = []
+    for number, loads in enumerate(flush_loads([chain[2] for chain in chains], seed)):
+        lines.append(f"pattern {number} flush")
+        lines.extend(f"load {chain[0]} {bits}" for chain, bits in zip(chains, loads))
+        lines.extend(f"unload {chain[0]} {bits}" for chain, bits in zip(chains, loads))
+        lines.append("end")
+    return lines
+
+
 # Read the ATPG patterns
 def read_patterns(path):
     result = PatternSet()
@@ -155,7 +185,7 @@ def read_patterns(path):
             elif keyword == "pattern":
                 if current is not None:
                     raise PatternError(f"{path}:{number}: pattern {' '.join(fields[1:])} starts before 'end'")
-                if len(fields) != 3 or not fields[1].isdigit() or fields[2] not in ("flush", "capture"):
+                if len(fields) != 3 or not fields[1].isdigit() or fields[2] not in KINDS:
                     raise PatternError(f"{path}:{number}: unparsed pattern line: {line.rstrip()}")
                 if int(fields[1]) != len(result.patterns):
                     raise PatternError(f"{path}:{number}: pattern {fields[1]} where {len(result.patterns)} was due")
@@ -173,8 +203,9 @@ def read_patterns(path):
                            f"{keyword} of chain {chain}", number)
                 target[chain] = fields[2]
             elif keyword in ("pi", "po"):
-                if current is None or current.kind != "capture" or len(fields) != 2:
-                    raise PatternError(f"{path}:{number}: {keyword} line outside a capture pattern")
+                allowed = ("capture",) if keyword == "pi" else ("capture", "reset")
+                if current is None or current.kind not in allowed or len(fields) != 2:
+                    raise PatternError(f"{path}:{number}: {keyword} line outside a {' or '.join(allowed)} pattern")
                 if keyword == "pi":
                     check_bits(fields[1], len(result.inputs), "01", "pi", number)
                     current.primary_inputs = fields[1]
@@ -188,6 +219,8 @@ def read_patterns(path):
                     raise PatternError(f"{path}:{number}: pattern {current.number} lacks load or unload lines")
                 if current.kind == "capture" and (current.primary_inputs is None or current.primary_outputs is None):
                     raise PatternError(f"{path}:{number}: capture pattern {current.number} lacks pi or po")
+                if current.kind == "reset" and current.primary_outputs is None:
+                    raise PatternError(f"{path}:{number}: reset pattern {current.number} lacks po")
                 result.patterns.append(current)
                 current = None
             else:
@@ -201,6 +234,7 @@ def read_patterns(path):
 
 # Check the patterns against the chain order and the pins
 def check_structure(patterns, chains, pins):
+    groups = tester.group_count(entry[0] for entry in patterns.chains.values())
     if sorted(patterns.chains) != list(range(CHAINS)):
         raise PatternError(f"chains {sorted(patterns.chains)} in the patterns instead of 0 to {CHAINS - 1}")
     for chain, (group, length, scan_in, scan_out) in patterns.chains.items():
@@ -210,11 +244,8 @@ def check_structure(patterns, chains, pins):
             raise PatternError(f"chain {chain} ports {scan_in} {scan_out} differ from the test pins")
         if scan_in not in INPUT_PORTS or scan_out not in OUTPUT_PORTS:
             raise PatternError(f"chain {chain} ports {scan_in} {scan_out} are not chip ports")
-        if not 0 <= group < GROUPS:
+        if not 0 <= group < groups:
             raise PatternError(f"chain {chain} in group {group}")
-    for group in range(GROUPS):
-        if not any(entry[0] == group for entry in patterns.chains.values()):
-            raise PatternError(f"group {group} has no chain")
     for port in patterns.inputs:
         if port not in INPUT_PORTS or port in FIXED_IN_CAPTURE:
             raise PatternError(f"capture input {port} is not a free input port")
@@ -232,10 +263,10 @@ class Writer:
         self.run = run
         self.commit = commit
         self.source = source
+        self.group_count = tester.group_count(entry[0] for entry in patterns.chains.values())
         self.groups = {group: [chain for chain in range(CHAINS) if patterns.chains[chain][0] == group]
-                       for group in range(GROUPS)}
-        self.longest = max(entry[1] for entry in patterns.chains.values())
-        self.pulses = self.longest + 1
+                       for group in range(self.group_count)}
+        self.pulses = tester.pulses_per_group([entry[1] for entry in patterns.chains.values()])
 
     def group_signals(self, group, end):
         return [self.patterns.chains[chain][2 if end == "in" else 3] for chain in self.groups[group]]
@@ -243,7 +274,7 @@ class Writer:
     # Order of the groups in a load
     # Column j of the Shift block pulses group (phase + j) mod 4 and drives the scan inputs of the group two columns on, since those inputs change halfway between that group's edges.
     def shift_columns(self, phase):
-        return [((phase + column) % GROUPS, (phase + column + 2) % GROUPS) for column in range(GROUPS)]
+        return [((phase + column) % self.group_count, (phase + column + 2) % self.group_count) for column in range(self.group_count)]
 
     # Find where a group's scan-in data starts
     # A group whose drive column comes after its pulse column has its first pulse driven by the previous procedure, so its data starts at the second pulse.
@@ -277,14 +308,14 @@ class Writer:
 
     def write(self, handle):
         out = handle.write
-        capture_count = sum(1 for pattern in self.patterns.patterns if pattern.kind == "capture")
+        counts = {kind: sum(1 for pattern in self.patterns.patterns if pattern.kind == kind) for kind in KINDS}
 
         # Header
         out("STIL 1.0;\n\n")
         out("// Stuck-at test patterns of briar_vrc\n")
         out(f"// Written by atpg/stil.py from {self.source}, run {self.run}, commit {self.commit}\n")
-        out(f"// {len(self.patterns.patterns)} patterns, {capture_count} with capture, "
-            f"{len(self.patterns.patterns) - capture_count} chain flush\n\n")
+        out(f"// {len(self.patterns.patterns)} patterns: {counts['capture']} with capture, {counts['reset']} with a "
+            f"reset pulse, {counts['flush']} chain flush\n\n")
         out("Header {\n")
         out('    Title "briar_vrc stuck-at patterns";\n')
         out(f'    Source "{self.source}";\n')
@@ -314,9 +345,9 @@ class Writer:
         out("SignalGroups {\n")
         group_line(ALL_INPUTS, INPUT_PORTS)
         group_line(ALL_OUTPUTS, OUTPUT_PORTS)
-        for group in range(GROUPS):
+        for group in range(self.group_count):
             group_line(scan_in_group(group), self.group_signals(group, "in"))
-        for group in range(GROUPS):
+        for group in range(self.group_count):
             group_line(scan_out_group(group), self.group_signals(group, "out"))
         group_line(CAPTURE_INPUTS, self.patterns.inputs)
         group_line(CAPTURE_OUTPUTS, self.patterns.outputs)
@@ -325,19 +356,19 @@ class Writer:
         # Timing
         out(f"Timing {quoted(TIMING)} {{\n")
         out(f"    WaveformTable {quoted(TABLE_SHIFT)} {{\n")
-        out(f"        Period '{SHIFT_PERIOD_NS}ns';\n")
+        out(f"        Period '{tester.SHIFT_PERIOD_NS}ns';\n")
         out("        Waveforms {\n")
         out(f"            {quoted(ALL_INPUTS)} {{ 01 {{ '0ns' D/U; }} }}\n")
-        out(f"            {quoted(CLOCK)} {{ P {{ '0ns' D; '{SHIFT_RISE_NS}ns' U; }} }}\n")
-        out(f"            {quoted(ALL_OUTPUTS)} {{ LHX {{ '0ns' X; '{SHIFT_STROBE_NS}ns' L/H/X; }} }}\n")
+        out(f"            {quoted(CLOCK)} {{ P {{ '0ns' D; '{tester.SHIFT_RISE_NS}ns' U; }} }}\n")
+        out(f"            {quoted(ALL_OUTPUTS)} {{ LHX {{ '0ns' X; '{tester.SHIFT_STROBE_NS}ns' L/H/X; }} }}\n")
         out("        }\n")
         out("    }\n")
         out(f"    WaveformTable {quoted(TABLE_CAPTURE)} {{\n")
-        out(f"        Period '{CAPTURE_PERIOD_NS}ns';\n")
+        out(f"        Period '{tester.CAPTURE_PERIOD_NS}ns';\n")
         out("        Waveforms {\n")
         out(f"            {quoted(ALL_INPUTS)} {{ 01 {{ '0ns' D/U; }} }}\n")
-        out(f"            {quoted(CLOCK)} {{ P {{ '0ns' D; '{CAPTURE_RISE_NS}ns' U; '{CAPTURE_FALL_NS}ns' D; }} }}\n")
-        out(f"            {quoted(ALL_OUTPUTS)} {{ LHX {{ '0ns' X; '{CAPTURE_STROBE_NS}ns' L/H/X; }} }}\n")
+        out(f"            {quoted(CLOCK)} {{ P {{ '0ns' D; '{tester.CAPTURE_RISE_NS}ns' U; '{tester.CAPTURE_FALL_NS}ns' D; }} }}\n")
+        out(f"            {quoted(ALL_OUTPUTS)} {{ LHX {{ '0ns' X; '{tester.CAPTURE_STROBE_NS}ns' L/H/X; }} }}\n")
         out("        }\n")
         out("    }\n")
         out("}\n\n")
@@ -373,7 +404,7 @@ class Writer:
         out("Procedures {\n")
         out(f"    Ann {{* Shift: each group of two chains is clocked on every fourth clk_core edge, the group "
             f"being the stagger count before the edge. The count is 0 after test_setup, a load of "
-            f"{GROUPS} x {self.pulses} cycles leaves it unchanged and each capture edge adds one, so a "
+            f"{self.group_count} x {self.pulses} cycles leaves it unchanged and each capture edge adds one, so a "
             f"load that follows k captures calls {load_unload('<k mod 4>')}. *}}\n")
         out("    Ann {* Scan-out data: bit j of a scan output is strobed before the group's pulse j, so it "
             "holds the chain's last cell first. Scan-in data: the cycle that pulses group g drives the scan "
@@ -381,12 +412,12 @@ class Writer:
             "in the Shift block, its first pulse is driven by the previous procedure and takes a don't-care "
             "0, so scan-in bit j goes to pulse j+1; otherwise bit j goes to pulse j. The bit of pulse p "
             f"ends in cell {self.pulses} - p, counted from the scan input. *}}\n")
-        for phase in range(GROUPS):
+        for phase in range(self.group_count):
             columns = self.shift_columns(phase)
             out(f"    {quoted(load_unload(phase))} {{\n")
             out(f"        Ann {{* groups pulsed in the order {' '.join(str(pulsed) for pulsed, _ in columns)}; "
                 f"scan-in data of groups "
-                f"{' '.join(str(group) for group in range(GROUPS) if self.lead(phase, group))} go to the next pulse *}}\n")
+                f"{' '.join(str(group) for group in range(self.group_count) if self.lead(phase, group))} go to the next pulse *}}\n")
             out(f"        W {quoted(TABLE_SHIFT)};\n")
             out(f"        C {{ {quoted(ALL_INPUTS)} = {shift_defaults}; {quoted(ALL_OUTPUTS)} = {'X' * len(OUTPUT_PORTS)}; }}\n")
             out("        Shift {\n")
@@ -394,7 +425,7 @@ class Writer:
                 width_out = len(self.groups[pulsed])
                 width_in = len(self.groups[driven])
                 others = " ".join(f"{quoted(scan_out_group(other))} = {'X' * len(self.groups[other])};"
-                                  for other in range(GROUPS) if other != pulsed)
+                                  for other in range(self.group_count) if other != pulsed)
                 out(f"            V {{ {quoted(CLOCK)} = P; {quoted(scan_out_group(pulsed))} = {'#' * width_out}; "
                     f"{others} {quoted(scan_in_group(driven))} = {'#' * width_in}; }}\n")
             out("        }\n")
@@ -407,15 +438,17 @@ class Writer:
         out(f'        "capture_clock": V {{ {quoted(CLOCK)} = P; {quoted(CAPTURE_OUTPUTS)} = {"#" * len(self.patterns.outputs)}; }}\n')
         out(f'        "capture_release": V {{ {quoted(ALL_INPUTS)} = {shift_defaults}; {quoted(ALL_OUTPUTS)} = {"X" * len(OUTPUT_PORTS)}; }}\n')
         out("    }\n")
+        if any(pattern.kind == "reset" for pattern in self.patterns.patterns):
+            self.write_reset(out, shift_defaults)
         out("}\n\n")
 
         # Test set-up
         out("MacroDefs {\n")
         out(f"    {quoted(SETUP)} {{\n")
-        out(f"        Ann {{* rst_n low for {RESET_CYCLES * SHIFT_PERIOD_NS} ns clears the stagger count, then one cycle high; no clock *}}\n")
+        out(f"        Ann {{* rst_n low for {tester.SETUP_RESET_CYCLES * tester.SHIFT_PERIOD_NS} ns clears the stagger count, then one cycle high; no clock *}}\n")
         out(f"        W {quoted(TABLE_SHIFT)};\n")
         out(f"        C {{ {quoted(ALL_OUTPUTS)} = {'X' * len(OUTPUT_PORTS)}; }}\n")
-        out(f"        Loop {RESET_CYCLES} {{ V {{ {quoted(ALL_INPUTS)} = {self.input_values(rst_n='0')}; }} }}\n")
+        out(f"        Loop {tester.SETUP_RESET_CYCLES} {{ V {{ {quoted(ALL_INPUTS)} = {self.input_values(rst_n='0')}; }} }}\n")
         out(f"        V {{ {quoted(ALL_INPUTS)} = {shift_defaults}; }}\n")
         out("    }\n")
         out("}\n\n")
@@ -435,12 +468,32 @@ class Writer:
                 out(f"        {quoted(CAPTURE_INPUTS)} = {pattern.primary_inputs};\n")
                 out(f"        {quoted(CAPTURE_OUTPUTS)} = {outputs};\n")
                 out("    }\n")
-                phase = (phase + 1) % GROUPS
+                phase = (phase + 1) % self.group_count
+            elif pattern.kind == "reset":
+                outputs = pattern.primary_outputs.replace("0", "L").replace("1", "H")
+                out(f"    Call {quoted(RESET)} {{ {quoted(CAPTURE_OUTPUTS)} = {outputs}; }}\n")
+                phase = 0
             previous = pattern.unload
         zeros = {chain: "0" * self.patterns.chains[chain][1] for chain in range(CHAINS)}
         out("    Ann {* unload of the last pattern *}\n")
         self.write_load(out, LAST_LABEL, phase, zeros, previous)
         out("}\n")
+
+    def write_reset(self, out, shift_defaults):
+        out(f"    {quoted(RESET)} {{\n")
+        out(f"        Ann {{* rst_n low for {tester.RESET_PULSE_NS} ns with every clock held, then high; the outputs "
+            f"are strobed {tester.RESET_RELEASE_TO_STROBE_NS} ns after the release and the next load's first "
+            f"clk_core edge comes {tester.RESET_RELEASE_TO_EDGE_NS} ns after it. The pulse clears the stagger count, "
+            f"so the next load calls {load_unload(0)}. *}}\n")
+        out(f"        W {quoted(TABLE_SHIFT)};\n")
+        out(f"        C {{ {quoted(ALL_OUTPUTS)} = {'X' * len(OUTPUT_PORTS)}; }}\n")
+        out(f"        Loop {tester.RESET_PULSE_CYCLES} {{ V {{ {quoted(ALL_INPUTS)} = "
+            f"{self.input_values(rst_n='0')}; }} }}\n")
+        if tester.RESET_RELEASE_CYCLES > 1:
+            out(f"        Loop {tester.RESET_RELEASE_CYCLES - 1} {{ V {{ {quoted(ALL_INPUTS)} = {shift_defaults}; }} }}\n")
+        out(f'        "reset_strobe": V {{ {quoted(ALL_INPUTS)} = {shift_defaults}; '
+            f'{quoted(CAPTURE_OUTPUTS)} = {"#" * len(self.patterns.outputs)}; }}\n')
+        out("    }\n")
 
     def write_load(self, out, label, phase, load, unload):
         out(f"    {quoted(label)}: Call {quoted(load_unload(phase))} {{\n")
@@ -474,8 +527,9 @@ def main():
         sys.exit(1)
 
     writer = Writer(patterns, chains, options.run, options.commit, os.path.basename(options.patterns))
-    captures = sum(1 for pattern in patterns.patterns if pattern.kind == "capture")
-    print(f"stil: {len(patterns.patterns)} patterns ({captures} capture), {writer.pulses} pulses per group in a load")
+    counts = {kind: sum(1 for pattern in patterns.patterns if pattern.kind == kind) for kind in KINDS}
+    print(f"stil: {len(patterns.patterns)} patterns ({counts['capture']} capture, {counts['reset']} reset), "
+          f"{writer.pulses} pulses per group in a load")
     temporary = options.out + ".partial"
     with open(temporary, "w") as handle:
         writer.write(handle)

@@ -747,6 +747,17 @@ def data_length(statement, signal):
     raise StilError(f"call at line {statement.line} passes no data for {signal}")
 
 
+# Expand a whole STIL file into one vectors file
+def expand_file(stil_path, out_path):
+    with open(stil_path) as handle:
+        text = handle.read()
+    stil = Parser(tokenize(text, stil_path), stil_path).parse()
+    clock = check(stil, stil_path)
+    head, units, tail = split_patterns(stil, stil_path)
+    job = (stil, clock, stil_path, head, units, tail, 0, 0, len(units) - 1, out_path)
+    return write_chunk(job)[3]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Expand the STIL patterns into tester vectors")
     parser.add_argument("--stil", required=True)

@@ -13,7 +13,9 @@ from concurrent.futures import ThreadPoolExecutor
 
 DETECTED_CLASSES = ("DS", "DI")
 OTHER_CLASSES = ("PD", "ND", "AU", "AB", "UU", "TI", "BL", "RE")
-CONTRADICTED_BY_MISMATCH = ("UU", "TI", "BL", "RE")
+UNDETECTED_DRAW = ("UU", "TI", "BL", "RE", "AU")
+CONTRADICTED_BY_MISMATCH = ("UU", "TI", "BL", "RE", "AU")
+KINDS = ("flush", "reset", "capture")
 FAULT_VARIABLE = "injected_fault"
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "logic", "signed"}
 MISMATCH = re.compile(r"^mismatch \d+: line (\d+), pattern (-?\d+), (\S+) expected (\S) got (\S)")
@@ -25,14 +27,14 @@ class CheckError(Exception):
 
 
 class Fault:
-    def __init__(self, number, fields):
+    def __init__(self, fields):
         self.id = int(fields[0])
         self.fault_class = fields[1]
         self.stuck = fields[2]
         self.instance = fields[3]
         self.pin = fields[4]
         self.representative = fields[5]
-        self.line = number
+        self.kind = "-"
 
 
 def say(text):
@@ -52,10 +54,30 @@ def read_faults(path):
                 raise CheckError(f"{path} line {number}: unparsed line: {text}")
             if fields[1] not in DETECTED_CLASSES + OTHER_CLASSES:
                 raise CheckError(f"{path} line {number}: unknown class {fields[1]}")
-            faults.append(Fault(number, fields))
+            faults.append(Fault(fields))
     if not faults:
         raise CheckError(f"{path} has no faults")
     return faults
+
+
+# Read the pattern kind that detects each class
+def read_kinds(path, faults):
+    kinds = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 3 or not fields[0].isdigit() or fields[1] not in DETECTED_CLASSES or fields[2] not in KINDS:
+                raise CheckError(f"{path} line {number}: unparsed line: {line.strip()}")
+            kinds[fields[0]] = (fields[1], fields[2])
+    for fault in faults:
+        if fault.fault_class not in DETECTED_CLASSES:
+            continue
+        entry = kinds.get(fault.representative)
+        if entry is None or entry[0] != fault.fault_class:
+            raise CheckError(f"{path} gives no kind for fault {fault.id} ({fault.fault_class}, representative {fault.representative})")
+        fault.kind = entry[1]
 
 
 # Share a sample among the classes by their sizes
@@ -72,10 +94,10 @@ def share(sizes, total):
     return counts
 
 
-def draw(faults, classes, total, generator):
+def draw(faults, classes, total, generator, kind=None):
     by_class = {}
     for fault in faults:
-        if fault.fault_class in classes:
+        if fault.fault_class in classes and kind in (None, fault.kind):
             by_class.setdefault(fault.fault_class, []).append(fault)
     counts = share({name: len(members) for name, members in by_class.items()}, total)
     chosen = []
@@ -170,7 +192,8 @@ def rewrite_netlist(source, target, faults, directions):
     for line in lines:
         fields = line.split()
         if len(fields) >= 2 and fields[0] == "wire":
-            wires.add(fields[-1].rstrip(";").lstrip("\\"))
+            name = fields[2] if fields[1].startswith("[") and len(fields) > 2 else fields[1]
+            wires.add(name.rstrip(";").lstrip("\\"))
     by_instance = {}
     for fault in faults:
         by_instance.setdefault(fault.instance, []).append(fault)
@@ -255,11 +278,12 @@ def rewrite_netlist(source, target, faults, directions):
 # Run one fault through the vector chunks
 # The bench reports each mismatch as it strobes, so a run that only needs to show detection is stopped at the first one.
 def run_fault(binary, chunks, fault_id, stop_early, time_limit, log_path):
-    result = {"mismatched": False, "pattern": "-", "port": "-", "got": "-", "mismatches": 0, "chunks": 0, "error": ""}
+    # The bench's +stop_at_mismatch ends the run at the first mismatch with its summary, so the run needs no kill.
+    result = {"mismatched": False, "pattern": "-", "port": "-", "got": "-", "mismatches": 0, "chunks": 0, "error": "", "stopped": False}
     started = time.time()
     with open(log_path, "w") as log:
         for chunk in chunks:
-            command = ["stdbuf", "-oL", binary, f"+vectors={chunk}", f"+fault={fault_id}"]
+            command = ["stdbuf", "-oL", binary, f"+vectors={chunk}", f"+fault={fault_id}"] + (["+stop_at_mismatch"] if stop_early else [])
             log.write("$ " + " ".join(command) + "\n")
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, text=True)
             timer = threading.Timer(time_limit, process.kill)
@@ -272,10 +296,8 @@ def run_fault(binary, chunks, fault_id, stop_early, time_limit, log_path):
                 match = MISMATCH.match(line)
                 if match and not result["mismatched"]:
                     result.update(mismatched=True, pattern=match.group(2), port=match.group(3), got=match.group(5))
-                    if stop_early:
-                        stopped = True
-                        process.kill()
-                        break
+                if line.startswith("stopped at the first mismatch"):
+                    stopped = True
                 if line.startswith("summary "):
                     summary = SUMMARY.match(line)
                 if line.strip() in ("PATTERN PASS", "PATTERN FAIL"):
@@ -285,6 +307,9 @@ def run_fault(binary, chunks, fault_id, stop_early, time_limit, log_path):
             timer.cancel()
             result["chunks"] += 1
             if stopped:
+                if not result["mismatched"] or verdict != "PATTERN FAIL":
+                    result["error"] = f"{os.path.basename(chunk)} stopped without a mismatch and its verdict"
+                result["stopped"] = True
                 break
             if verdict is None or summary is None:
                 result["error"] = f"no verdict from {os.path.basename(chunk)} (crash or time limit)"
@@ -310,9 +335,13 @@ def main():
     parser.add_argument("--chunks", type=int, default=4)
     parser.add_argument("--work", default="build/atpg/fault_inject")
     parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--kinds", default="build/atpg/detected.txt", help="pattern kind of each detected class")
     parser.add_argument("--detected", type=int, default=200)
-    parser.add_argument("--others", type=int, default=100)
+    parser.add_argument("--reset-detected", type=int, default=50, help="of --detected, faults that reset patterns detect")
+    parser.add_argument("--flush-detected", type=int, default=50, help="of --detected, faults that the flush detects (DI)")
+    parser.add_argument("--others", type=int, default=100, help="faults called undetectable (UU TI BL RE) or AU")
     parser.add_argument("--ids", help="inject exactly these fault ids, comma separated, instead of a sample")
+    parser.add_argument("--stop-all", action="store_true", help="stop every run at its first mismatch, whatever the class")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--time-limit", type=int, default=3600, help="seconds per chunk run")
     arguments = parser.parse_args()
@@ -325,6 +354,8 @@ def main():
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
         inputs = [arguments.faults, arguments.netlist, "tb/pattern_tb.sv", "tb/kit_cells.sv", "scripts/kit_models.sh"]
+        if not arguments.ids:
+            inputs.append(arguments.kinds)
         if arguments.vectors:
             inputs.append(os.path.join(arguments.vectors, "chunks.txt"))
         else:
@@ -347,15 +378,23 @@ def main():
             sample = [by_id[number] for number in wanted]
             say(f"injecting the {len(sample)} listed faults")
         else:
+            read_kinds(arguments.kinds, faults)
+            captures = arguments.detected - arguments.reset_detected - arguments.flush_detected
+            if captures < 0:
+                raise CheckError("--reset-detected and --flush-detected exceed --detected")
             generator = random.Random(arguments.seed)
-            detected, detected_counts = draw(faults, DETECTED_CLASSES, arguments.detected, generator)
-            others, other_counts = draw(faults, OTHER_CLASSES, arguments.others, generator)
-            sample = detected + others
-            say(f"drew {len(detected)} detected faults ({detected_counts}) and {len(others)} others ({other_counts}) with seed {arguments.seed}")
+            sample = []
+            for kind, total in (("flush", arguments.flush_detected), ("reset", arguments.reset_detected), ("capture", captures)):
+                chosen, counts = draw(faults, DETECTED_CLASSES, total, generator, kind)
+                sample.extend(chosen)
+                say(f"drew {len(chosen)} faults detected by {kind} patterns ({counts})")
+            others, other_counts = draw(faults, UNDETECTED_DRAW, arguments.others, generator)
+            sample.extend(others)
+            say(f"drew {len(others)} faults called undetectable or AU ({other_counts}) with seed {arguments.seed}")
         with open(os.path.join(work, "sample.txt"), "w") as handle:
-            handle.write(f"# fault sample from {arguments.faults}, seed {arguments.seed}: id class stuck instance pin representative\n")
+            handle.write(f"# fault sample from {arguments.faults}, seed {arguments.seed}: id class stuck instance pin representative kind\n")
             for fault in sample:
-                handle.write(f"{fault.id} {fault.fault_class} {fault.stuck} {fault.instance} {fault.pin} {fault.representative}\n")
+                handle.write(f"{fault.id} {fault.fault_class} {fault.stuck} {fault.instance} {fault.pin} {fault.representative} {fault.kind}\n")
 
         # Build the models and the netlist
         subprocess.run(["scripts/kit_models.sh", work], check=True, stdout=subprocess.DEVNULL)
@@ -431,7 +470,8 @@ def main():
         lock = threading.Lock()
 
         def one(fault):
-            result = run_fault(binary, chunks, fault.id, fault.fault_class in DETECTED_CLASSES, arguments.time_limit,
+            stop_early = arguments.stop_all or fault.fault_class in DETECTED_CLASSES + CONTRADICTED_BY_MISMATCH
+            result = run_fault(binary, chunks, fault.id, stop_early, arguments.time_limit,
                                os.path.join(work, "logs", f"fault_{fault.id}.log"))
             result["fault"] = fault
             state = "no mismatch"
@@ -452,43 +492,52 @@ def main():
         # Write the record
         record = os.path.join(work, "results.txt")
         with open(record, "w") as handle:
-            handle.write("# fault class stuck instance pin simulated first_pattern first_port got mismatches chunks seconds note\n")
+            handle.write("# fault class kind stuck instance pin simulated first_pattern first_port got mismatches chunks seconds note"
+                         " (mismatches '-' where the run stopped at the first one)\n")
             for result in results:
                 fault = result["fault"]
                 simulated = "error" if result["error"] else ("detected" if result["mismatched"] else "undetected")
                 note = result["error"].replace(" ", "_") or "-"
-                fields = [fault.id, fault.fault_class, fault.stuck, fault.instance, fault.pin, simulated, result["pattern"],
-                          result["port"], result["got"], result["mismatches"], result["chunks"], f"{result['seconds']:.1f}", note]
+                mismatches = "-" if result["stopped"] else result["mismatches"]
+                fields = [fault.id, fault.fault_class, fault.kind, fault.stuck, fault.instance, fault.pin, simulated, result["pattern"],
+                          result["port"], result["got"], mismatches, result["chunks"], f"{result['seconds']:.1f}", note]
                 handle.write(" ".join(str(field) for field in fields) + "\n")
         say(f"wrote {record}")
 
         # Judge the classes
-        # A detected fault without a mismatch, a fault proved undetectable (tied, unused, blocked or redundant) that
-        # still changes an output, and a run without a verdict each fail the check.
+        # A detected fault without a mismatch, a fault proved undetectable (tied, unused, blocked or redundant) or
+        # left ATPG-untestable that still changes a compared output, and a run without a verdict each fail the check.
         errors = [result for result in results if result["error"]]
         missed = [result for result in results
                   if result["fault"].fault_class in DETECTED_CLASSES and not result["mismatched"] and not result["error"]]
         contradicted = [result for result in results
                         if result["fault"].fault_class in CONTRADICTED_BY_MISMATCH and result["mismatched"]]
+        summary = [f"# Fault injection cross-check of {arguments.faults}", f"netlist: {arguments.netlist}", f"vectors: {vectors}",
+                   f"faults: {len(sample)}" + ("" if arguments.ids else f", seed {arguments.seed}")]
         for name in DETECTED_CLASSES + OTHER_CLASSES:
-            members = [result for result in results if result["fault"].fault_class == name]
-            if members:
-                say(f"{name}: {len(members)} injected, {sum(result['mismatched'] for result in members)} mismatched")
+            for kind in KINDS + ("-",):
+                members = [result for result in results if result["fault"].fault_class == name and result["fault"].kind == kind]
+                if members:
+                    label = name if kind == "-" else f"{name} by {kind} patterns"
+                    summary.append(f"{label}: {len(members)} injected, {sum(result['mismatched'] for result in members)} mismatched")
+        summary.append("no fault is drawn as detected through an SRAM: test_mode holds every memory enable at 0, so no capture passes through a memory")
         for result in missed:
             fault = result["fault"]
-            say(f"disagreement: fault {fault.id} {fault.fault_class} {fault.instance}/{fault.pin} stuck-at-{fault.stuck} never mismatched")
+            summary.append(f"disagreement: fault {fault.id} {fault.fault_class} {fault.instance}/{fault.pin} stuck-at-{fault.stuck} never mismatched")
         for result in contradicted:
             fault = result["fault"]
-            say(f"class contradicted: fault {fault.id} {fault.fault_class} {fault.instance}/{fault.pin} stuck-at-{fault.stuck} "
-                f"mismatched at pattern {result['pattern']} on {result['port']} (got {result['got']})")
+            summary.append(f"class contradicted: fault {fault.id} {fault.fault_class} {fault.instance}/{fault.pin} stuck-at-{fault.stuck} "
+                           f"mismatched at pattern {result['pattern']} on {result['port']} (got {result['got']})")
         for result in errors:
-            say(f"run error: fault {result['fault'].id}: {result['error']}")
-        say(f"finished in {time.time() - started:.0f} s")
-        if errors or missed or contradicted:
-            say("FAULT INJECTION FAIL")
-            return 1
-        say("FAULT INJECTION PASS")
-        return 0
+            summary.append(f"run error: fault {result['fault'].id}: {result['error']}")
+        summary.append(f"finished in {time.time() - started:.0f} s")
+        summary.append("FAULT INJECTION FAIL" if errors or missed or contradicted else "FAULT INJECTION PASS")
+        with open(os.path.join(work, "fault_inject.txt"), "w") as handle:
+            handle.write("\n".join(summary) + "\n")
+        for line in summary[4:]:
+            say(line)
+        say(f"wrote {work}/fault_inject.txt")
+        return 0 if summary[-1] == "FAULT INJECTION PASS" else 1
     except (CheckError, subprocess.CalledProcessError, OSError) as error:
         say(str(error))
         say("FAULT INJECTION FAIL")

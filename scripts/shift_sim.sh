@@ -33,7 +33,7 @@ done
 for tool in openroad yosys verilator; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in "$database" "$chains" tb/shift_tb.sv tb/kit_cells.sv scripts/kit_models.sh; do
+for file in "$database" "$chains" tb/shift_tb.sv tb/kit_cells.sv scripts/kit_models.sh scripts/chain_lengths.sh; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
@@ -41,21 +41,7 @@ work=$(cd "$work" && pwd)
 started=$(date +%s)
 
 # Count the chains
-# Every chain must list positions 0 to n-1 in order, and chains 0 to 7 must all be present.
-lengths=$(awk '
-  /^#/ || NF == 0 { next }
-  NF != 3 { printf "unparsed line %d: %s\n", NR, $0; bad = 1; exit }
-  {
-    if ($2 != count[$1] + 0) { printf "chain %s: position %s where %d was due\n", $1, $2, count[$1] + 0; bad = 1; exit }
-    count[$1]++
-  }
-  END {
-    if (bad) exit 1
-    for (chain = 0; chain < 8; chain++) {
-      if (!(chain in count)) { printf "chain %d is missing\n", chain; exit 1 }
-      printf "+length%d=%d ", chain, count[chain]
-    }
-  }' "$chains") || fail "cannot read $chains: $lengths"
+lengths=$(scripts/chain_lengths.sh "$chains") || fail "cannot read $chains: $lengths"
 echo "chain lengths from $chains: $lengths"
 
 # Write the netlist

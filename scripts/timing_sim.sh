@@ -76,12 +76,12 @@ sram_models=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
-inputs=("$database" "$chains" flow/write_sdf.tcl flow/config.mk constraints/shift.sdc tb/shift_tb.sv "${kit_models[@]}" "${sram_models[@]}")
+inputs=("$database" "$chains" scripts/chain_lengths.sh flow/write_sdf.tcl flow/config.mk constraints/shift.sdc tb/shift_tb.sv "${kit_models[@]}" "${sram_models[@]}")
 for corner in $corners; do
   inputs+=("$spef_dir/${spef_name[$corner]}.spef")
 done
 if [ $run_patterns = 1 ]; then
-  inputs+=(tb/pattern_tb.sv "$patterns" "$pins" atpg/stil.py atpg/vectors.py)
+  inputs+=(tb/pattern_tb.sv "$patterns" "$pins" atpg/stil.py atpg/vectors.py atpg/tester.py)
 fi
 for file in "${inputs[@]}"; do
   [ -f "$file" ] || fail "missing $file"
@@ -92,20 +92,7 @@ started=$(date +%s)
 echo "timing simulation of $database, corners: $corners, stages: $stages"
 
 # Count the chains
-lengths=$(awk '
-  /^#/ || NF == 0 { next }
-  NF != 3 { printf "unparsed line %d: %s\n", NR, $0; bad = 1; exit }
-  {
-    if ($2 != count[$1] + 0) { printf "chain %s: position %s where %d was due\n", $1, $2, count[$1] + 0; bad = 1; exit }
-    count[$1]++
-  }
-  END {
-    if (bad) exit 1
-    for (chain = 0; chain < 8; chain++) {
-      if (!(chain in count)) { printf "chain %d is missing\n", chain; exit 1 }
-      printf "+length%d=%d ", chain, count[chain]
-    }
-  }' "$chains") || fail "cannot read $chains: $lengths"
+lengths=$(scripts/chain_lengths.sh "$chains") || fail "cannot read $chains: $lengths"
 echo "chain lengths from $chains: $lengths"
 
 # Read the Liberty lists of the flow
@@ -176,8 +163,38 @@ module sdf_annotation;
         end
     end
 
+    // Time the reset pulses at the ports
+    realtime reset_fall = -1.0;
+    realtime reset_rise = -1.0;
+    realtime shortest_pulse = 1.0e9;
+    realtime shortest_release = 1.0e9;
+    integer pulses = 0;
+
+    always @(negedge `BENCH.rst_n) begin
+        reset_fall = $realtime;
+    end
+
+    always @(posedge `BENCH.rst_n) begin
+        if (reset_fall >= 0.0) begin
+            pulses = pulses + 1;
+            if ($realtime - reset_fall < shortest_pulse) shortest_pulse = $realtime - reset_fall;
+            reset_rise = $realtime;
+        end
+    end
+
+    always @(posedge `BENCH.clk_core) begin
+        if (reset_rise >= 0.0) begin
+            if ($realtime - reset_rise < shortest_release) shortest_release = $realtime - reset_rise;
+            reset_rise = -1.0;
+        end
+    end
+
     final begin
         $display("scan outputs: %0d changes in shift, %.3f to %.3f ns after their group's clk_core rise", changes, earliest, latest);
+        if (pulses > 0) begin
+            $display("reset pulses: %0d, rst_n low for %.3f ns at the shortest, first clk_core rise %.3f ns after the release at the earliest",
+                     pulses, shortest_pulse, shortest_release);
+        end
     end
 
 endmodule
@@ -280,19 +297,37 @@ for corner in $corners; do
   fi
 done
 
+# Compare the corners
+if [[ " $corners " == *" slow "* && " $corners " == *" fast "* ]]; then
+  awk -v slow="$(cat "$work/slow/cell_high.txt")" -v fast="$(cat "$work/fast/cell_high.txt")" 'BEGIN { exit !(fast < slow) }' \
+    || fail "the fast corner's slowest cell arc is not below the slow corner's"
+  echo "slowest cell arc: $(cat "$work/slow/cell_high.txt") ns slow, $(cat "$work/fast/cell_high.txt") ns fast"
+fi
+
 # Cut the pattern set
-# The timed run takes the patterns up to the last of the first capture patterns, flush patterns included; numbers stay consecutive, so the cut set is a valid pattern file of its own.
+# The timed run takes the patterns up to the last of the first capture patterns, and on until it holds a reset pattern; numbers stay consecutive, so the cut set is a valid pattern file of its own.
 if [ $run_patterns = 1 ]; then
   awk -v wanted="$capture_count" -v out="$work/patterns.txt" '
-    $1 == "pattern" { if (captures >= wanted) exit; if ($3 == "capture") captures++; if ($3 == "flush") flushes++; taken++ }
+    $1 == "pattern" {
+      if (captures >= wanted && resets > 0) exit
+      if ($3 == "capture") captures++
+      if ($3 == "reset") resets++
+      if ($3 == "flush") flushes++
+      taken++
+    }
     { print > out }
     END {
-      printf "%d %d %d\n", taken, flushes, captures
+      printf "%d %d %d %d\n", taken, flushes, resets, captures
     }' "$patterns" > "$work/patterns_cut.txt"
-  read -r taken flushes captures < "$work/patterns_cut.txt"
-  [ "$captures" = "$capture_count" ] || fail "$patterns has $captures capture patterns, $capture_count wanted"
+  read -r taken flushes resets captures < "$work/patterns_cut.txt"
+  [ "$captures" -ge "$capture_count" ] || fail "$patterns has $captures capture patterns, $capture_count wanted"
+  [ "$resets" -ge 1 ] || fail "$patterns has no reset pattern"
+  [ "$flushes" = 2 ] || fail "$patterns starts with $flushes flush patterns instead of 2"
   [ "$(tail -n 1 "$work/patterns.txt")" = "end" ] || fail "the cut pattern set does not end with a whole pattern"
-  echo "patterns: $taken taken from $patterns ($flushes flush, $captures capture)"
+  echo "patterns: $taken taken from $patterns ($flushes flush, $resets reset, $captures capture)"
+  reset_timing=$(python3 -c 'from atpg import tester; print(f"rst_n low {tester.RESET_PULSE_NS} ns, release to the next clk_core rise {tester.RESET_RELEASE_TO_EDGE_NS} ns")') \
+    || fail "cannot read the reset pulse timing from atpg/tester.py"
+  echo "reset pulse of the reset patterns: $reset_timing"
   python3 -m atpg.stil --patterns "$work/patterns.txt" --chains "$chains" --pins "$pins" --out "$work/briar_vrc.stil" \
     > "$work/stil.log" 2>&1 || { tail -n 20 "$work/stil.log"; fail "no STIL from $work/patterns.txt"; }
   rm -rf "$work/vectors"
@@ -370,7 +405,8 @@ report=$work/timing_sim.txt
   echo "# Timing simulation of briar_vrc with SDF"
   echo "database: $database"
   echo "SPEF: $spef_dir"
-  [ $run_patterns = 0 ] || echo "patterns: $taken of $patterns"
+  [ $run_patterns = 0 ] || echo "patterns: $taken of $patterns ($flushes flush, $resets reset, $captures capture)"
+  [ $run_patterns = 0 ] || echo "reset pulse of the reset patterns: $reset_timing"
   echo "simulator: $(iverilog -V 2>&1 | head -n 1)"
   for corner in $corners; do
     corner_dir=$work/$corner
@@ -406,7 +442,7 @@ report=$work/timing_sim.txt
         other=$(( other + 1 ))
       fi
       verdict=$(grep -E '^(SHIFT|PATTERN) (PASS|FAIL)$' "$log" | tail -n 1 || true)
-      summary=$(grep -E '^(summary |chain [0-9]+: |scan outputs: )' "$log" | head -n 12 || true)
+      summary=$(grep -E '^(summary |chain [0-9]+: |scan outputs: |reset pulses: )' "$log" | head -n 13 || true)
       echo "$corner $name: $seconds s, ${verdict:-no verdict}"
       echo "    SDF: $checks 'TIMINGCHECK not supported', $ports 'Could not find intermodpath' on port wires, $other other messages"
       [ -z "$summary" ] || sed 's/^/    /' <<< "$summary"

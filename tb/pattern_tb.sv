@@ -86,6 +86,7 @@ module pattern_tb;
     reg fall_done;
     reg strobe_done;
     reg header_read;
+    reg stop_at_mismatch;
 
     task automatic fail_now(input string message);
         begin
@@ -137,6 +138,23 @@ module pattern_tb;
         end
     endtask
 
+    task automatic finish_run;
+        begin
+            $display("summary %0s: %0d cycles, patterns %0d to %0d, %0d strobed bits, %0d mismatches in %0d patterns",
+                     vector_file, cycles, first_pattern, last_pattern, compares, mismatches, failing_patterns);
+            if (compares == 0) begin
+                $display("no output was compared");
+            end
+            if (mismatches == 0 && compares > 0) begin
+                $display("PATTERN PASS");
+                $finish;
+            end else begin
+                $display("PATTERN FAIL");
+                $fatal(1);
+            end
+        end
+    endtask
+
     task automatic strobe;
         reg expected;
         begin
@@ -151,6 +169,12 @@ module pattern_tb;
                             output_name(port);
                             $display("mismatch %0d: line %0d, pattern %0d, %0s expected %b got %b",
                                      mismatches, line_number, pattern, port_name, expected, observed[port]);
+                        end
+                        if (stop_at_mismatch) begin
+                            $display("stopped at the first mismatch (+stop_at_mismatch)");
+                            cycles = cycles + 1;
+                            close_pattern;
+                            finish_run;
                         end
                     end
                 end
@@ -178,6 +202,10 @@ module pattern_tb;
                 end else begin
                     fail_now("input character other than 0 or 1");
                 end
+            end
+            // Refuse a clock pulse while rst_n is low
+            if (rise_ps >= 0 && input_text[1] == "0") begin
+                fail_now("clk_core pulse while rst_n is low");
             end
             for (int port = 0; port < OUTPUTS; port++) begin
                 character = expect_text[port];
@@ -246,7 +274,8 @@ module pattern_tb;
             $display("PATTERN FAIL");
             $fatal(1);
         end
-        $display("applying %0s", vector_file);
+        stop_at_mismatch = $test$plusargs("stop_at_mismatch");
+        $display("applying %0s%0s", vector_file, stop_at_mismatch ? ", stopping at the first mismatch" : "");
 
         cycles = 0;
         compares = 0;
@@ -307,19 +336,7 @@ module pattern_tb;
         end
         $fclose(file);
         close_pattern;
-
-        $display("summary %0s: %0d cycles, patterns %0d to %0d, %0d strobed bits, %0d mismatches in %0d patterns",
-                 vector_file, cycles, first_pattern, last_pattern, compares, mismatches, failing_patterns);
-        if (compares == 0) begin
-            $display("no output was compared");
-        end
-        if (mismatches == 0 && compares > 0) begin
-            $display("PATTERN PASS");
-            $finish;
-        end else begin
-            $display("PATTERN FAIL");
-            $fatal(1);
-        end
+        finish_run;
     end
 
 endmodule

@@ -259,6 +259,26 @@ def test_constant():
         confirm(model, fault, sat.generate(model, fault), f"fault {fault}")
 
 
+def test_silent_input():
+    print("scan enable stuck-at 0 on a mux whose data inputs are equal")
+    model = Model()
+    q, p, enable = model.input("q"), model.input("p"), model.input("scan_enable")
+    mode = model.net("test_mode")
+    buffered = model.gate(lambda a: a, [q])
+    gated = model.gate(AND, [q, mode])
+    same = model.gate(MUX, [buffered, q, enable])
+    moded = model.gate(MUX, [gated, q, enable])
+    other = model.gate(MUX, [p, q, enable])
+    model.finish()
+    for output, constants, expected, label in ((same, {}, True, "D is a buffer of SCD"),
+                                               (moded, {mode: 1}, True, "D equals SCD with test_mode=1"),
+                                               (moded, {}, False, "D differs from SCD with test_mode free"),
+                                               (other, {}, False, "D and SCD from different flops")):
+        gate = model.driver[output]
+        result = sat.input_fault_silent(model, gate, 2, 0, constants)
+        check(result is expected, f"{label}: {result}")
+
+
 # Build a miter of a*b against b*a from array multipliers
 def multiplier_miter(width):
     model = Model()
@@ -407,6 +427,7 @@ def main():
     test_x_control()
     test_x_precision()
     test_constant()
+    test_silent_input()
     test_abort()
     test_random(False, 300)
     test_random(True, 300)
