@@ -6,7 +6,8 @@ The plan was reviewed twice before design work started. Every finding below
 was shown with a case that fails under the plan as it then stood, and the
 plan was changed for each one. Rows R1 to R9 come from the first review and
 S1 to S5 from the second. Row T1 was added with release 1.3, whose hand-off
-until then carried no test patterns. The runs named in the last column are testbench
+until then carried no test patterns, row T2 with release 1.4 and row T3 with
+release 1.5. The runs named in the last column are testbench
 runs by their plusargs unless stated otherwise.
 
 A later change to the architecture gets the same review before it is built.
@@ -176,4 +177,21 @@ A later change to the architecture gets the same review before it is built.
        the flush and the first capture patterns also run with the slow and
        fast corners' delays.
      - make atpg, make pattern_sim (both in make signoff), make timing_sim,
+       make fault_check, make atpg_cases
+   * - T3
+     - Fault classes kinder than usual practice
+     - The reset pins stuck at their inactive value count as blocked only
+       because capture holds rst_n high, though the tester drives rst_n. A
+       quarter of the detected classes rest on a rule found by tracing the
+       netlist, checked in simulation only on the faults that the injection
+       draws, and the clock gates' test enables stuck-at 0, which the first
+       flush shows, count as not detected.
+     - high
+     - Blocked and tied come only from test_mode and the design's ties.
+       Reset patterns pulse rst_n between load and unload. A sequential
+       fault simulation of the flush in shift mode decides detection by
+       implication, and the tracing rule stays as a cross-check whose misses
+       are listed. The memories are modelled by their function and checked
+       against the kit's model.
+     - make atpg, make pattern_sim, make timing_sim (all in make signoff),
        make fault_check, make atpg_cases

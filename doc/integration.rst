@@ -240,8 +240,9 @@ The hand-off views carry the chip's stuck-at test in ``test/briar_vrc.stil``
 Pattern block first calls the test_setup macro, which holds rst_n low for
 40 ns with test_mode and scan_en high and clears the stagger counter. Each
 pattern then calls a load_unload procedure, which shifts the pattern in and
-the previous pattern's response out, and a capture pattern also calls the
-capture procedure. The file ends with a load_unload that only unloads.
+the previous pattern's response out. A capture pattern then calls the capture
+procedure and a reset pattern the reset procedure. The file ends with a
+load_unload that only unloads.
 
 The first two patterns are chain flushes without a capture: the 0011
 sequence and a pseudo-random one through every chain. Run them first. If a
@@ -259,19 +260,29 @@ nothing more about the die.
                            driven at 0 ns, scan outputs strobed at 1 ns
    capture                 three 40 ns cycles: inputs applied, then outputs strobed at
                            12 ns with clk_core rising at 20 ns, then scan_en high again
+   reset                   rst_n low for 40 ns with every clock held, then rst_n high and
+                           the outputs strobed 11 ns later; the next clk_core edge comes
+                           25 ns after the release
    ======================  ================================================================
 
 Every group shifts 592 times in a load, one more than the longest chain. A
 shift cycle clocks the group whose number equals the stagger count, and it
 strobes that group's two scan outputs and drives the scan inputs of the
 group two places on, 15 ns after that group's last edge. The capture edge
-advances the count by one, so the load after the k-th capture starts with
-group k mod 4 and calls load_unload_phase<k mod 4>. If you reorder the
-patterns or stop part way, keep count of the clk_core edges from the
-release of rst_n, or call test_setup again.
+advances the count by one, and the reset pulse clears it, so every load
+calls the load_unload_phase<n> of the count at its start. If you reorder
+the patterns or stop part way, keep count of the clk_core edges from the
+last release of rst_n, or call test_setup again.
+
+Keep the reset procedure's times. The pulse must be longer than the kit's
+minimum reset width (4.14 ns at the slow corner), and the next clk_core edge
+must come after the release has reached every reset pin and the recovery
+time has passed, which the shift and capture constraints bound at 8.695 ns.
 
 An expected value of X is not compared. The ATPG predicts X where a value
-depends on an SRAM output or on a flop off the chains. The capture
+depends on an SRAM output or on a flop off the chains. In test mode the
+memories neither write nor read, so their outputs keep whatever they held
+before the test. The capture
 constraints time every capture path at 40 ns with the tester inputs applied
 a full cycle ahead, and the shift constraints time the shift cycles, so the
 patterns hold at the slow and fast corners.
@@ -282,8 +293,8 @@ by class, with the instance, pin and the proof of its class. The
 specification's Manufacturing test section defines the classes.
 ``test/pattern_sim.txt`` is the simulation of every pattern on the final
 netlist, with its mismatch count. The test covers stuck-at faults only. It
-does not test the SRAMs, whose BIST pins are tied off, nor the reset pins'
-release, since rst_n stays high in capture.
+does not test the SRAMs, whose BIST pins are tied off and whose enables
+test_mode holds low.
 
 Spare cells
 ===========

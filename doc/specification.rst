@@ -552,8 +552,10 @@ cells and spare cells are included. The test boundary is the core side of
 the pad cells, so an input pad's p2c and an output pad's c2p are the primary
 inputs and outputs. Fill, decap and antenna cells have no logic function,
 and the pads' insides, the bond pads and the corners lie outside the
-boundary, so none of them carries faults. The SRAMs are black boxes: their
-outputs are unknown in capture and their inputs are not observed.
+boundary, so none of them carries faults. The SRAMs carry no faults of their
+own. Every memory enable is ``enable & ~test_mode`` in the RTL, so in test
+mode no memory writes or reads. Its outputs keep the unknown contents of
+before the test, and its inputs are not observed.
 
 Faults are collapsed by equivalence. An input stuck at a value that forces
 the cell's output to a constant is equivalent to that output fault, and on a
@@ -578,6 +580,11 @@ behind a functional clock gate captures only when the gate's enable is high,
 and the ATPG models that. The capture edge also advances the stagger
 counter, so each load starts one group later than the one before.
 
+A capture pattern has one clk_core edge. A second edge would let a pattern
+write a memory and read it back only if a memory enable could rise, and
+test_mode holds every one of them low, so further edges gain nothing for the
+faults around the memories.
+
 .. list-table:: Tester pins in capture
    :header-rows: 1
    :widths: 40 40
@@ -587,7 +594,7 @@ counter, so each load starts one group later than the one before.
    * - edge_data[15:0], edge_valid, dose_ready, spi_cs_n, spi_mosi
      - applied per pattern in the first cycle
    * - test_mode 1, rst_n 1, edge_clk 0, spi_sclk 0
-     - held for the whole test
+     - held for the whole capture
    * - scan_en
      - 0 in the three capture cycles, 1 in shift
    * - clk_core
@@ -599,6 +606,32 @@ counter, so each load starts one group later than the one before.
 Outside capture, spi_cs_n is held at 1 and the other inputs at 0, apart from
 the scan inputs.
 
+Reset procedure
+---------------
+
+A reset pattern tests the asynchronous resets. It is loaded like a capture
+pattern, with each flop opposite its reset value where the pattern needs it,
+and then:
+
+#. rst_n falls with every clock held (clk_core 0, test_mode 1, scan_en 1)
+   and stays low for 40 ns,
+#. rst_n rises, the outputs are strobed 11 ns later, and the next clk_core
+   edge, the first of the next load, comes 25 ns after the release.
+
+In test mode rst_n reaches every flop's reset through the reset bypasses, so
+the pulse clears or sets each flop with a reset, the stagger counter
+included, and the next load starts with group 0. The unload shows every
+flop that the pulse did not reach.
+
+The times rest on the kit's reset figures at the slow and fast corners. The
+longest minimum pulse width of RESET_B is 4.14 ns, the longest recovery time
+1.51 ns (sg13g2_sdfrbpq_2 at slow) and the longest removal time 0.034 ns.
+The shift and capture constraints bound the path from rst_n to every reset
+pin at one core period, 8.695 ns, with the recovery time, and the release
+reaches the next edge 25 ns later. Removal is not timed, because the clocks
+stay low through the pulse and for 25 ns after it. The timing simulation
+measures both times at the ports at the slow and fast corners.
+
 Fault classes
 -------------
 
@@ -607,83 +640,85 @@ Fault classes
    =====  ==============================  ==============================================================
    class  name                            meaning and proof
    =====  ==============================  ==============================================================
-   DS     detected by simulation          the fault simulation of the patterns shows a known value
-                                          opposite to the good one at an observe point
-   DI     detected by implication         on the scan path or the shift clocks, detected by the chain
-                                          flush (rule below)
-   PD     possibly detected               good or faulty value unknown at the observe point
+   DS     detected by simulation          the fault simulation of the capture and reset patterns shows a
+                                          known value opposite to the good one at an observe point
+   DI     detected by implication         the sequential fault simulation of the two flush patterns in
+                                          shift mode shows a known value opposite to the good one at a
+                                          scan output
+   PD     possibly detected               the faulty value at the observe point is unknown where the good
+                                          one is known
    UU     unused                          no structural path to an observe point, or pin not connected
                                           (the spare cells' open outputs)
-   TI     tied                            the site is held at the stuck value by tie cells
-   BL     blocked                         the site is held at the stuck value by a test-mode constant,
-                                          or every path is blocked by one (constant propagation)
-   RE     redundant                       no test exists with the test-mode constants applied, even with
-                                          the SRAM outputs controllable and their inputs observed (UNSAT
-                                          on the fault's cone)
-   AU     ATPG-untestable                 a test exists only if an SRAM output is controlled, or the
-                                          fault shows only at SRAM inputs
-   ND     not detected                    none of the above, for example a fault that capture
-                                          cannot show and only shift might
+   TI     tied                            the site is held at the stuck value by tie cells or tied pins
+   BL     blocked                         the site is held at the stuck value by test_mode, or every path
+                                          is blocked by it (constant propagation), a disabled memory's
+                                          inputs included
+   RE     redundant                       no test exists with test_mode applied (UNSAT on the fault's
+                                          cone, with the memory outputs free), or a scan enable stuck-at 0
+                                          whose flop captures the same value either way (SAT)
+   AU     ATPG-untestable                 a test exists only if a memory output is controlled, or a pin
+                                          that a procedure holds (rst_n, scan_en, clk_core, edge_clk,
+                                          spi_sclk) blocks every test
+   ND     not detected                    none of the above
    AB     aborted                         the SAT search reached its conflict limit
    =====  ==============================  ==============================================================
 
 UU, TI, BL and RE are undetectable, and each rests on a proof by structure,
-constant propagation or an UNSAT result. A search that gives up is aborted,
-never redundant. Test coverage is (DS + DI) / (all - UU - TI - BL - RE), and
-fault coverage is (DS + DI) / all. PD counts as not detected.
+constant propagation or SAT. Only test_mode, which is constant through the
+whole test, and the design's own ties make a fault blocked or tied. A pin
+that a procedure holds does not, since another procedure moves it. A search
+that gives up is aborted, never redundant. Test coverage is (DS + DI) / (all
+- UU - TI - BL - RE), and fault coverage is (DS + DI) / all. PD counts as
+not detected.
 
-A fault counts as DI only because the chain flush is among the simulated
-patterns. The rule covers the scan path (scan-in pad to the first scan data
-pin, each Q to the next scan data pin through buffers and delay cells, the
-last Q through the scan-out mux to its pad), the scan data and Q pins of
-every scan flop, its scan enable stuck-at 0, the scan-out mux select stuck at
-its function-mode value, the clock network from the clk_core pad to the
-scan flops' clock pins, the scan_en fan-out stuck-at 0, and the asynchronous
-resets stuck at their active value. A fault in the stagger counter or the
-group gate enables counts only if simulating the four counter states in
-shift mode shows a changed enable or count.
+The flush simulation runs the whole netlist cycle by cycle in three values:
+test_setup, then each group's shift edges in the stagger order, the stagger
+counter, the group and functional clock gates, the clock network at both
+levels of clk_core and the scan-out muxes. A stuck clock net loses its
+edges. Every state starts unknown except what test_setup's reset clears.
+The simulation cannot show a slow or skewed edge, a glitch, or a fault that
+acts only between edges. An older rule, found by tracing the scan path, the
+clock network, scan_en and the resets, is kept as a cross-check, and
+``test/coverage.txt`` lists every class that it names and the simulation
+does not detect.
 
 Coverage
 --------
 
 The target is 98% test coverage of the collapsed faults. The test reaches
-96.79%, short of it. The gap is mostly the AU class around the SRAM black
-boxes.
+98.64%.
 
-.. table:: Stuck-at coverage, final netlist (run full31)
+.. table:: Stuck-at coverage, final netlist (run full33)
 
    ==============================================  ===================  ===================
    figure                                          collapsed            full
    ==============================================  ===================  ===================
    faults                                          161,200              258,148
-   detected by simulation (DS)                     102,342              182,768
-   detected by implication (DI)                    41,600               50,525
-   unused, tied, blocked (UU, TI, BL)              5,570, 1,371, 4,624  8,486, 1,950, 4,823
-   redundant (RE)                                  915                  1,633
-   ATPG-untestable (AU)                            4,598                7,757
-   not detected (ND)                               180                  206
-   possibly detected, aborted                      0                    0
-   test coverage                                   96.79%               96.70%
-   test coverage with AU counted apart             99.88%               99.91%
-   fault coverage                                  89.29%               90.37%
+   detected by simulation (DS)                     107,548              188,784
+   detected by implication (DI)                    40,477               48,799
+   possibly detected (PD)                          1,251                1,879
+   unused, tied, blocked (UU, TI, BL)              4,518, 1,627, 4,024  6,379, 2,461, 7,341
+   redundant (RE)                                  965                  1,683
+   ATPG-untestable (AU)                            789                  821
+   not detected, aborted (ND, AB)                  1, 0                 1, 0
+   test coverage                                   98.64%               98.88%
+   test coverage with AU counted apart             99.16%               99.21%
+   fault coverage                                  91.83%               92.03%
    ==============================================  ===================  ===================
 
-Of the 4,598 AU classes, 3,814 show only at SRAM inputs and 784 need an SRAM
-output to be controlled. Observe flops on the SRAM inputs would reach the
-first kind and a test-mode bypass from each SRAM's data input to its output
-the second, so such a change could recover up to 3.1 points of test
-coverage (an estimate, since no such design was built). The 180 ND classes
-are the functional clock gates' test enables stuck-at 0 and the scan_en
-buffers that feed only them. scan_en is 0 in capture, so no capture pattern
-can show them, and in shift they stop the gate's flops while its enable is
-low. The netlist simulation shows each of them in the first flush pattern,
-but the ATPG has no check of its own for that and leaves them not detected. Of the 4,823 BL
-faults, 4,408 are reset pins stuck at their inactive value, which rst_n held
-high cannot show.
+Of the 789 AU classes, 784 need a memory output to be controlled, 3 are
+held by rst_n and 2 by clk_core in capture. The 1,251 PD classes are clock
+and scan enable faults of flops that the flush leaves unknown: the 254
+memory read-data flops have no reset, so a fault that stops their clock or
+their shift leaves the power-up value, which no tester knows. The 3,814 BL
+classes at the memory inputs, 95% of the BL classes, are blocked by the
+memory enables. A test-mode enable of each memory with a bypass from its
+data input to its output would reach the AU and BL classes around the
+memories, a design change that this release does not make.
 
-The pattern set holds 2 flush patterns and 1,761 capture patterns. At the
+The pattern set holds 2 flush, 1,738 capture and 2 reset patterns. At the
 tester's shift rate each load takes 4 x 592 cycles of 10 ns, 23.68 us, so the
-whole test takes 41.98 ms, and it carries 16,780,809 bits of scan and
+whole test takes 41.48 ms, and it carries 16,580,996 bits of scan and
 primary-pin data.
 
 Resets
