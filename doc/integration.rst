@@ -9,16 +9,18 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.4, commit ``d0168ce``, built by run full32 from a clean
+This is release 1.5, commit ``6b6aec4``, built by run full33 from a clean
 checkout with an empty build folder. The chip is signed off: sign-off and
 its release bars both ended SIGNOFF PASS. Its figures are collected under
-Figures of release 1.4 and Limitations.
+Figures of release 1.5 and Limitations.
 
-Release 1.4 keeps the RTL, constraints and layout of release 1.2 (commit
-``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds the
-I/O supply analysis with the package and board requirement (see Package and
-board), and release 1.3 (commit ``72d94ca``) added the stuck-at test
-patterns, their coverage and their simulation (see Test patterns). Release 1.2 had changed the layout of release 1.1
+Release 1.5 keeps the RTL, constraints and layout of release 1.2 (commit
+``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds reset
+patterns and the usual fault classes to the stuck-at test (see Test
+patterns). Release 1.4 (commit ``d0168ce``) added the I/O supply analysis
+with the package and board requirement (see Package and board), and release
+1.3 (commit ``72d94ca``) the stuck-at test patterns, their coverage and their
+simulation. Release 1.2 had changed the layout of release 1.1
 (commit ``29fe581``) on the same RTL: it added the spare cells below, and the
 tester changes the scan inputs 10 to 20 ns after the group edge instead of 0
 to 8 ns (see the tester set-up).
@@ -70,7 +72,7 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.4. Both rest on Liberty power tables and
+are in Figures of release 1.5. Both rest on Liberty power tables and
 simulated activity.
 
 Package and board
@@ -387,7 +389,8 @@ with a manifest that names every file. Once ``make signoff`` has run,
    ``test/coverage.txt``                 fault counts by class, coverage, pattern count, test time
    ``test/undetected.txt``               every fault not detected, by class, with its proof
    ``test/pattern_sim.txt``              simulation of every pattern on the final netlist
-   ``test/timing_sim.txt``               the flush and the first eight capture patterns with SDF
+   ``test/timing_sim.txt``               the flush, the reset patterns and the first eight capture
+                                         patterns with SDF
                                          at the slow and fast corners
    ``ir/func/report.txt``,               IR-drop reports per rail (worst drop, its place, power,
    ``ir/shift/report.txt``               scaling, limit and activity source)
@@ -410,15 +413,16 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.4
+Figures of release 1.5
 ======================
 
-The figures below come from run full32, ``make signoff`` from a clean
-checkout of commit ``d0168ce`` with an empty build folder, with extracted
+The figures below come from run full33, ``make signoff`` from a clean
+checkout of commit ``6b6aec4`` with an empty build folder, with extracted
 parasitics. Its final DEF and netlist equal those of release 1.2's run
-full30 and release 1.3's run full31, and so do the figures of the layout.
+full30 and of runs full31 and full32, and so do the figures of the layout
+and of the I/O supply.
 
-.. table:: Figures of release 1.4 (run full32)
+.. table:: Figures of release 1.5 (run full33)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -447,19 +451,18 @@ full30 and release 1.3's run full31, and so do the figures of the layout.
                                                    standard cells
    full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
    shift simulation of the netlist                 8 of 8 chains pass                        every chain
-   stuck-at test coverage, collapsed faults        96.79% (99.88% with the SRAM classes      98%
-                                                   apart)
-   stuck-at patterns                               2 flush and 1,761 capture patterns,
-                                                   41.98 ms, 16,780,809 bits
-   simulation of every pattern on the netlist      0 mismatches in 4,196,678 cycles          no mismatch
-   flush and 8 capture patterns with SDF           pass at the slow and fast corners         pass
+   stuck-at test coverage, collapsed faults        98.64% (98.88% of all faults)             98%
+   stuck-at patterns                               2 flush, 1,738 capture and 2 reset
+                                                   patterns, 41.48 ms, 16,580,996 bits
+   simulation of every pattern on the netlist      0 mismatches in 4,146,893 cycles          no mismatch
+   flush, 2 reset and 8 capture patterns with SDF  pass at the slow and fast corners         pass
    DRC, LVS                                        0 markers, pass                           no marker
    ==============================================  ========================================  ==================
 
 Limitations
 ===========
 
-The figures here are from run full32 (release 1.4, commit ``d0168ce``)
+The figures here are from run full33 (release 1.5, commit ``6b6aec4``)
 unless an item names another run.
 
 * Simultaneous switching of the dose port keeps the ground bounce within
@@ -470,22 +473,20 @@ unless an item names another run.
   1.47 nH; neither was built. The budget rests on a DC sweep of the input
   pad, since the kit's I/O documents give no threshold.
 
-* Stuck-at test coverage is 96.79% of the collapsed faults, short of the
-  98% target. The faults that the patterns do not detect are listed by
-  class in ``test/undetected.txt``. Most of the gap lies around the SRAMs,
-  which the test treats as black boxes: 4,598 classes show only at SRAM
-  inputs or need an SRAM output. 180 classes on the functional clock gates'
-  test enables can show only in shift; the netlist simulation shows each of
-  them in the first flush pattern, but the coverage does not count them.
-* A quarter of the detected classes count as detected by the chain flush
-  under the rule of the specification's Manufacturing test section, which
-  rests on tracing the netlist. Run the two flush patterns first.
+* Stuck-at test coverage is 98.64% of the collapsed faults. The faults that
+  the patterns do not detect are listed by class in ``test/undetected.txt``.
+  Around the memories, whose enables test_mode holds low, 784 classes need
+  a memory output and 3,814 show only at memory inputs. 1,251 clock and
+  scan enable classes are only possibly detected, because the flush leaves
+  a flop's unknown power-up value in the faulty machine.
+* A quarter of the detected classes count as detected by the sequential
+  simulation of the two flush patterns. Run them first.
 * The test applies capture at 25 MHz and covers stuck-at faults only, not
-  transition faults. Reset pins stuck at their inactive value are not
-  tested, since rst_n stays high in capture.
-* The timing simulation with SDF covers the flush and the first eight
-  capture patterns only, and Icarus leaves out the kit's conditional timing
-  arcs, the memories' arcs and every timing check.
+  transition faults.
+* The timing simulation with SDF covers the flush, the two reset patterns
+  and the first eight capture patterns only, and Icarus leaves out the kit's
+  conditional timing arcs, the memories' arcs and every timing check, the
+  reset pins' recovery among them.
 
 * The rule that signals route on Metal1 to Metal5 is held by the project's
   route layer check (``make route_layers``), not by sign-off, whose routing

@@ -57,3 +57,5 @@ row comes from the sign-off run with extracted parasitics.
    "full31, release 1.3 from an empty build", 72d94ca, "GDS, full sign-off (PASS), ATPG and pattern simulation (0 mismatches), timing simulation (PASS), then --release (PASS); routed DEF, final DEF and netlist equal to full30", +0.328, 0, +0.040, 0, 0, "665,622", signoff_14.rst
    "io31, I/O supply on full31's build", d0168ce, "make io_supply on release 1.3's final DEF, activity and shift VCD: ring drop PASS, bounce over budget above 1.30 nH (fast)", n/a, n/a, n/a, n/a, n/a, n/a, io_supply_01.rst
    "full32, release 1.4 from an empty build", d0168ce, "GDS, full sign-off (PASS), I/O supply analysis, then --release (PASS); routed DEF, final DEF and netlist equal to full31", +0.328, 0, +0.040, 0, 0, "665,622", signoff_15.rst
+   "cls15, seq15, int15, fc15: ATPG with the usual classes on full31's netlist", "work toward 6b6aec4", "replay of release 1.3's patterns, reset patterns, flush simulation, pattern and timing simulation, fault injection (PASS)", n/a, n/a, n/a, n/a, n/a, n/a, atpg_02.rst
+   "full33, release 1.5 from an empty build", 6b6aec4, "GDS, full sign-off (PASS), ATPG at 98.64% with 0 mismatches, timing simulation (PASS), I/O supply analysis, then --release (PASS); final DEF and netlist equal to full32", +0.328, 0, +0.040, 0, 0, "665,622", signoff_16.rst
