@@ -327,22 +327,29 @@ def main():
             fail(f"pad {instance} has no top port on its pad pin in the DEF")
     say(f"{len(pads)} pad instances: {len(outputs)} outputs, {len(inputs)} inputs")
 
+    # Take every pad's toggle rate from one workload's source
+    # An output missing from the source fails; an input missing from it is taken as static and noted.
+    def port_rates(rates, missing_output, source, workload):
+        table = {}
+        for instance in outputs:
+            port = pads[instance]["port"]
+            if port not in rates:
+                fail(f"{missing_output} {port}")
+            table[port] = rates[port]
+        for instance in inputs:
+            port = pads[instance]["port"]
+            if port in rates:
+                table[port] = rates[port]
+            else:
+                table[port] = 0.0
+                notes.append(f"input {port} is not in the {source}; taken as static in {workload}")
+        return table
+
     # read the functional activity
     activity = read_activity(args.activity)
     notes = []
-    func = {}
-    for instance in outputs:
-        port = pads[instance]["port"]
-        if port not in activity:
-            fail(f"activity file {args.activity} has no entry for output port {port}")
-        func[port] = activity[port]
-    for instance in inputs:
-        port = pads[instance]["port"]
-        if port in activity:
-            func[port] = activity[port]
-        else:
-            func[port] = 0.0
-            notes.append(f"input {port} is not in the activity file; taken as static in func")
+    func = port_rates(activity, f"activity file {args.activity} has no entry for output port",
+                      "activity file", "func")
     clock_port = pads.get("u_pad_dose_clk", {}).get("port", "dose_clk")
     if clock_port not in func:
         fail("no dose_clk output pad in the DEF")
@@ -355,19 +362,7 @@ def main():
     say(f"reading {args.vcd}")
     names = {pads[i]["port"] for i in outputs + inputs}
     vcd_rates, seconds, edges, timescale = read_vcd(args.vcd, args.vcd_scope, names)
-    shift = {}
-    for instance in outputs:
-        port = pads[instance]["port"]
-        if port not in vcd_rates:
-            fail(f"VCD scope {args.vcd_scope} has no output port {port}")
-        shift[port] = vcd_rates[port]
-    for instance in inputs:
-        port = pads[instance]["port"]
-        if port in vcd_rates:
-            shift[port] = vcd_rates[port]
-        else:
-            shift[port] = 0.0
-            notes.append(f"input {port} is not in the VCD; taken as static in shift")
+    shift = port_rates(vcd_rates, f"VCD scope {args.vcd_scope} has no output port", "VCD", "shift")
     say(f"shift VCD: {seconds * 1e6:.3f} us simulated")
 
     # name the VCD's clocks

@@ -77,7 +77,13 @@ def main():
     for workload in WORKLOADS:
         lines.append(f"  {workload:10}" + "".join(f"{field(totals, f'{workload}/{corner}'):10.3f}" for corner in CORNERS))
     lines.append(f"  governing: {governing['workload']} at the {governing['corner']} corner, taken at {scale} times for the drop")
-    lines.append("  supply voltages: slow IOVDD 3.0 V, VDD 1.08 V, 125 C; typ 3.3 V, 1.2 V, 25 C; fast 3.6 V, 1.32 V, -40 C")
+    corners = field(ssn, "corners")
+    voltages = []
+    for position, corner in enumerate(CORNERS):
+        labels = ("IOVDD ", "VDD ") if position == 0 else ("", "")
+        voltages.append(f"{corner} {labels[0]}{field(corners, corner, 'iovdd_v'):.1f} V, {labels[1]}"
+                        f"{field(corners, corner, 'vdd_v'):g} V, {field(corners, corner, 'temp_c'):g} C")
+    lines.append("  supply voltages: " + "; ".join(voltages))
     lines.append("")
     lines.append("Pad current from the core VDD, which sign-off's IR drop leaves out (mA, shared equally over the 6 VDD pads)")
     vdd = field(currents, "vdd_from_pads")
