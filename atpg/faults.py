@@ -232,9 +232,9 @@ def flush_claims(model):
         for value in (0, 1):
             claim(name, info['q_pin'], value, 'scan path')
         claim(name, model.scan_enable_pins[name], 0, 'scan enable')
-    for index in model.scan_enable_tree:
+    for index, pin in model.scan_enable_tree:
         gate = model.gates[index]
-        claim(gate.name, gate.pins[0], 0, 'scan enable')
+        claim(gate.name, gate.pins[pin], 0, 'scan enable')
         claim(gate.name, gate.out_pin, 0, 'scan enable')
 
     for name, trace in model.clock_paths.items():

@@ -773,7 +773,7 @@ class _Builder:
         model.reset_paths = self.reset_paths
 
     def trace_scan_enable(self):
-        """Buffer tree from the scan_en port to the scan flops' enable pins."""
+        """Tree from the scan_en port to the scan flops' enable pins, through gates that pass it unchanged in test mode."""
         model = self.model
         root = self.port_net[self.scan_enable_port]
         enable_nets = set()
@@ -786,10 +786,14 @@ class _Builder:
             found = net in enable_nets
             for index in model.fanout[net]:
                 gate = model.gates[index]
-                if gate.cell == 'capture' or len(gate.inputs) != 1 or gate.table != 0b10:
+                if gate.cell == 'capture' or gate.inputs.count(net) != 1:
+                    continue
+                pin = gate.inputs.index(net)
+                known = [None if side == pin else self.mode_values[source] for side, source in enumerate(gate.inputs)]
+                if single_dependence(gate.table, len(gate.inputs), known) != (pin, 0):
                     continue
                 if visit(gate.output):
-                    tree.append(index)
+                    tree.append((index, pin))
                     found = True
             return found
 

@@ -32,7 +32,7 @@ A fault counts as DI (detected by the chain flush) when it lies on one of these,
 - clock network: every pin from the clock pad output to the CLK pins of the scan flops and the stagger
   counter flops (buffers, inverters, the test-mode data input and the output of each clock mux, CLK and
   GCLK of each clock gate), both stuck values; a clock mux select stuck at its function-mode value
-- scan enable fan-out: the buffer tree from the scan_en pad output to the scan flops' enable pins, stuck-at 0
+- scan enable fan-out: the tree from the scan_en pad output to the scan flops' enable pins, through buffers and any gate that passes it unchanged while test_mode is high, stuck-at 0
 - asynchronous resets: the reset pin of each scan flop and stagger counter flop, and the buffers and
   inverters between it and its source, stuck at the value that holds the flop in reset (stuck at the
   other value they are left to the reset patterns)

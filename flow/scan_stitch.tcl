@@ -132,7 +132,21 @@ proc pad_net {pad} {
     }
     return $net
 }
-set scan_enable [pad_net u_pad_scan_en]
+
+# Find the scan enable
+# The chains take the gated enable from test_ctrl, which is high only while test_mode and scan_en both are, so function mode ignores scan_en as the clock gates do.
+proc cell_output_net {name pin} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan: cell $name not found"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "scan: $name/$pin has no net"
+    }
+    return $net
+}
+set scan_enable [cell_output_net u_core/u_test_ctrl/u_shift_en_gate/u_cell X]
 
 # Stitch the chains
 # Every flop of a chain takes one group clock, so shift needs no lockup latch between neighbours.

@@ -3,7 +3,7 @@
 module beat_fifo (
     input  wire        clk_write,
     input  wire        rst_n_write,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        write_enable,
     input  wire [15:0] write_data,
     output wire        write_full,
@@ -78,7 +78,7 @@ module beat_fifo (
             clock_gate u_gate_entry (
                 .clk         (clk_write),
                 .enable      (write_now & (write_binary[4:0] == entry)),
-                .test_enable (scan_en),
+                .test_enable (shift_en),
                 .gated_clk   (clk_entry)
             );
 

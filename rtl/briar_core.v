@@ -45,6 +45,7 @@ module briar_core (
 
     // Clocks and resets
     wire [3:0]   clk_group;
+    wire         shift_en;
     wire         edge_clk_dom;
     wire         spi_clk_dom;
     wire         miso_clk;
@@ -197,6 +198,7 @@ module briar_core (
         .spi_sclk          (spi_sclk),
         .dose_data_low     (dose_data_out[7:0]),
         .dose_clk_raw      (dose_clk_raw),
+        .shift_en          (shift_en),
         .clk_group         (clk_group),
         .edge_clk_dom      (edge_clk_dom),
         .spi_clk_dom       (spi_clk_dom),
@@ -237,7 +239,7 @@ module briar_core (
         .spi_miso          (spi_miso),
         .rst_n             (rst_n),
         .test_mode         (test_mode),
-        .scan_en           (scan_en),
+        .shift_en          (shift_en),
         .clk               (clk_group[GROUP_SPI_REGS]),
         .rst_n_chip        (rst_n_chip),
         .dose              (dose),
@@ -273,7 +275,7 @@ module briar_core (
         .rst_n_edge         (rst_n_edge),
         .rst_n_core         (rst_n_core),
         .test_mode          (test_mode),
-        .scan_en            (scan_en),
+        .shift_en           (shift_en),
         .input_path_reset   (input_path_reset),
         .edge_accept_enable (edge_accept_enable),
         .edge_ready         (edge_ready),
@@ -291,7 +293,7 @@ module briar_core (
         .clk_front        (clk_group[GROUP_INGEST_FRONT]),
         .clk_back         (clk_group[GROUP_INGEST_BACK]),
         .rst_n_core       (rst_n_core),
-        .scan_en          (scan_en),
+        .shift_en         (shift_en),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_pop         (beat_pop),
@@ -336,7 +338,7 @@ module briar_core (
         .clk_lane0         (clk_group[GROUP_LANE0]),
         .clk_lane1         (clk_group[GROUP_LANE1]),
         .rst_n_core        (rst_n_core),
-        .scan_en           (scan_en),
+        .shift_en          (shift_en),
         .fence_line        (fence_line),
         .fence_taken       (fence_taken),
         .init_busy         (init_busy),
@@ -398,7 +400,7 @@ module briar_core (
         .clk_low       (clk_group[GROUP_SORT_LOW]),
         .clk_high      (clk_group[GROUP_SORT_HIGH]),
         .rst_n         (rst_n_core),
-        .scan_en       (scan_en),
+        .shift_en      (shift_en),
         .sort_clear    (sort_clear),
         .cross_valid   (cross_valid),
         .cross_entry   (cross_entry),
@@ -416,7 +418,7 @@ module briar_core (
     span_fill u_span_fill (
         .clk               (clk_group[GROUP_SPAN]),
         .rst_n             (rst_n_core),
-        .scan_en           (scan_en),
+        .shift_en          (shift_en),
         .sorted_valid      (sorted_valid),
         .sorted_entry      (sorted_entry),
         .sorted_last       (sorted_last),
@@ -479,7 +481,7 @@ module briar_core (
         .clk                 (clk_group[GROUP_DOSE]),
         .rst_n_core          (rst_n_core),
         .rst_n_chip          (rst_n_chip),
-        .scan_en             (scan_en),
+        .shift_en            (shift_en),
         .dose_stop           (dose_stop),
         .dose_ready          (dose_ready),
         .stream_ready        (stream_ready),

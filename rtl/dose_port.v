@@ -4,7 +4,7 @@ module dose_port (
     input  wire        clk,
     input  wire        rst_n_core,
     input  wire        rst_n_chip,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        dose_stop,
     input  wire        dose_ready,
     input  wire        stream_ready,
@@ -104,14 +104,14 @@ module dose_port (
     clock_gate u_slot0_gate (
         .clk         (clk),
         .enable      (push & ~queue_write),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (slot0_clk)
     );
 
     clock_gate u_slot1_gate (
         .clk         (clk),
         .enable      (push & queue_write),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (slot1_clk)
     );
 
@@ -167,7 +167,7 @@ module dose_port (
     clock_gate u_data_gate (
         .clk         (clk),
         .enable      (beat_take),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (data_clk)
     );
 

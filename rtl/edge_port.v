@@ -6,7 +6,7 @@ module edge_port (
     input  wire        rst_n_edge,
     input  wire        rst_n_core,
     input  wire        test_mode,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        input_path_reset,
     input  wire        edge_accept_enable,
 
@@ -80,7 +80,7 @@ module edge_port (
     beat_fifo u_fifo (
         .clk_write    (edge_clk_dom),
         .rst_n_write  (rst_n_path_edge),
-        .scan_en      (scan_en),
+        .shift_en     (shift_en),
         .write_enable (write_request),
         .write_data   (edge_data_q),
         .write_full   (write_full),

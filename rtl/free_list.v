@@ -3,7 +3,7 @@
 module free_list (
     input  wire       clk,
     input  wire       rst_n,
-    input  wire       scan_en,
+    input  wire       shift_en,
     input  wire       init_busy,
     input  wire       pop,
     output wire       pop_ready,
@@ -42,7 +42,7 @@ module free_list (
     clock_gate u_gate_head (
         .clk         (clk),
         .enable      (head_load),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_head)
     );
 
@@ -63,7 +63,7 @@ module free_list (
     clock_gate u_gate_second (
         .clk         (clk),
         .enable      (second_load),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_second)
     );
 

@@ -6,7 +6,7 @@ module ingest #(
     input  wire         clk_front,
     input  wire         clk_back,
     input  wire         rst_n_core,
-    input  wire         scan_en,
+    input  wire         shift_en,
     input  wire         input_path_reset,
 
     input  wire         beat_valid,
@@ -100,28 +100,28 @@ module ingest #(
     clock_gate u_gate_word0 (
         .clk         (clk_front),
         .enable      (beat_pop & (beat_count == 3'd0)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_word0)
     );
 
     clock_gate u_gate_word1 (
         .clk         (clk_front),
         .enable      (beat_pop & (beat_count == 3'd1)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_word1)
     );
 
     clock_gate u_gate_word2 (
         .clk         (clk_front),
         .enable      (beat_pop & (beat_count == 3'd2)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_word2)
     );
 
     clock_gate u_gate_word3 (
         .clk         (clk_front),
         .enable      (beat_pop & (beat_count == 3'd3)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_word3)
     );
 
@@ -161,7 +161,7 @@ module ingest #(
     clock_gate u_gate_records (
         .clk         (clk_front),
         .enable      (record_done),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_records)
     );
 
@@ -214,7 +214,7 @@ module ingest #(
     clock_gate u_gate_classify (
         .clk         (clk_classify),
         .enable      (record_done),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_classify_record)
     );
 
@@ -242,7 +242,7 @@ module ingest #(
     clock_gate u_gate_fence_rule (
         .clk         (clk_classify),
         .enable      (classify_move & type_fence),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_fence_rule)
     );
 
@@ -290,7 +290,7 @@ module ingest #(
     clock_gate u_gate_divide (
         .clk         (clk_divide),
         .enable      (classify_move),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_divide_item)
     );
 
@@ -323,7 +323,7 @@ module ingest #(
     step_divider u_divider (
         .clk        (clk_divide),
         .rst_n      (rst_n_core),
-        .scan_en    (scan_en),
+        .shift_en   (shift_en),
         .start      (classify_move & type_edge),
         .x_start    (record_x0),
         .x_end      (record_x1),
@@ -378,9 +378,11 @@ module ingest #(
     wire        refill_request;
     wire [8:0]  refill_addr;
 
-    // Check that the bin is inside the live window
-    wire [15:0] window_distance = write_y0 - cur_line;
-    wire        window_open = (window_distance[15:8] == 8'd0);
+    // Measure the held record's line from cur
+    // An edge waits until its bin is inside the live window. A fence waits until (L - cur) mod < 32768, since the line sequencer starts line cur only while (F - cur) mod < 32768.
+    wire [15:0] cur_distance = write_y0 - cur_line;
+    wire        window_open = (cur_distance[15:8] == 8'd0);
+    wire        fence_in_reach = ~cur_distance[15];
 
     // Wait for the previous record write
     wire        seg_write_busy = pending_write | (request_enable & request_write);
@@ -390,13 +392,13 @@ module ingest #(
     wire        serve_start = bin_idle & ~init_busy & serve_wanted;
     wire        edge_start = bin_idle & ~init_busy & ~serve_wanted & write_valid & ~write_fence & window_open & pop_ready & ~seg_write_busy;
     wire        edge_capture = (bin_state == BIN_EDGE_DATA);
-    wire        fence_publish = write_valid & write_fence & ~seg_write_busy;
+    wire        fence_publish = write_valid & write_fence & fence_in_reach & ~seg_write_busy;
 
     // Hold edge fields and step for the write
     clock_gate u_gate_write (
         .clk         (clk_back),
         .enable      (divide_to_write),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_write_item)
     );
 
@@ -434,7 +436,7 @@ module ingest #(
     clock_gate u_gate_alloc (
         .clk         (clk_back),
         .enable      (edge_start),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_alloc)
     );
 
@@ -546,7 +548,7 @@ module ingest #(
     clock_gate u_gate_record (
         .clk         (clk_back),
         .enable      (edge_capture | init_busy),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_record)
     );
 
@@ -597,7 +599,7 @@ module ingest #(
     clock_gate u_gate_request (
         .clk         (clk_back),
         .enable      (request_free),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_request)
     );
 
@@ -640,7 +642,7 @@ module ingest #(
     free_list u_free_list (
         .clk             (clk_back),
         .rst_n           (rst_n_core),
-        .scan_en         (scan_en),
+        .shift_en        (shift_en),
         .init_busy       (init_busy),
         .pop             (edge_start),
         .pop_ready       (pop_ready),
@@ -662,7 +664,7 @@ module ingest #(
     clock_gate u_gate_fence_line (
         .clk         (clk_back),
         .enable      (fence_publish),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_fence_line)
     );
 

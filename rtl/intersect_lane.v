@@ -3,7 +3,7 @@
 module intersect_lane (
     input  wire        clk,
     input  wire        rst_n_core,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        load,
     input  wire [25:0] x_cur,
     input  wire [11:0] line_index,
@@ -80,7 +80,7 @@ module intersect_lane (
     clock_gate u_gate_capture (
         .clk         (clk),
         .enable      (load),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_capture)
     );
 
@@ -107,7 +107,7 @@ module intersect_lane (
     clock_gate u_gate_distance (
         .clk         (clk),
         .enable      (stage_valid[0]),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_distance)
     );
 
@@ -125,7 +125,7 @@ module intersect_lane (
     clock_gate u_gate_ramp (
         .clk         (clk),
         .enable      (stage_valid[1]),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_ramp)
     );
 
@@ -143,7 +143,7 @@ module intersect_lane (
     clock_gate u_gate_velocity (
         .clk         (clk),
         .enable      (stage_valid[2]),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_velocity)
     );
 
@@ -161,7 +161,7 @@ module intersect_lane (
     clock_gate u_gate_weight (
         .clk         (clk),
         .enable      (stage_valid[3]),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_weight)
     );
 

@@ -7,7 +7,7 @@ module intersect_unit #(
     input  wire         clk_lane0,
     input  wire         clk_lane1,
     input  wire         rst_n_core,
-    input  wire         scan_en,
+    input  wire         shift_en,
 
     input  wire [15:0]  fence_line,
     input  wire         fence_taken,
@@ -141,7 +141,7 @@ module intersect_unit #(
     line_sequencer u_sequencer (
         .clk                   (clk_sequencer),
         .rst_n_core            (rst_n_core),
-        .scan_en               (scan_en),
+        .shift_en              (shift_en),
         .init_busy             (init_busy),
         .fence_line            (fence_line),
         .fence_taken           (fence_taken),
@@ -297,7 +297,7 @@ module intersect_unit #(
     clock_gate u_gate_inflight (
         .clk         (clk_sequencer),
         .enable      (read_next),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_inflight)
     );
 
@@ -313,7 +313,7 @@ module intersect_unit #(
     clock_gate u_gate_writeback_slot (
         .clk         (clk_sequencer),
         .enable      (data_arrives),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_writeback_slot)
     );
 
@@ -350,7 +350,7 @@ module intersect_unit #(
     clock_gate u_gate_walk_addr (
         .clk         (clk_sequencer),
         .enable      (port_read | port_write),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_walk_addr)
     );
 
@@ -379,7 +379,7 @@ module intersect_unit #(
     clock_gate u_gate_record (
         .clk         (clk_writeback),
         .enable      (data_arrives),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_record)
     );
 
@@ -439,7 +439,7 @@ module intersect_unit #(
     clock_gate u_gate_ael_a (
         .clk         (clk_sequencer),
         .enable      (ael_a_request),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_ael_a)
     );
 
@@ -456,7 +456,7 @@ module intersect_unit #(
     clock_gate u_gate_ael_b (
         .clk         (clk_sequencer),
         .enable      (ael_b_request),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_ael_b)
     );
 
@@ -485,7 +485,7 @@ module intersect_unit #(
     intersect_lane u_lane0 (
         .clk          (clk_lane0),
         .rst_n_core   (rst_n_core),
-        .scan_en      (scan_en),
+        .shift_en     (shift_en),
         .load         (data_arrives & ~lane_select),
         .x_cur        (read_x),
         .line_index   (read_index),
@@ -504,7 +504,7 @@ module intersect_unit #(
     intersect_lane u_lane1 (
         .clk          (clk_lane1),
         .rst_n_core   (rst_n_core),
-        .scan_en      (scan_en),
+        .shift_en     (shift_en),
         .load         (data_arrives & lane_select),
         .x_cur        (read_x),
         .line_index   (read_index),
@@ -532,7 +532,7 @@ module intersect_unit #(
     clock_gate u_gate_cross (
         .clk         (clk_sequencer),
         .enable      (lane0_valid | lane1_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_cross)
     );
 

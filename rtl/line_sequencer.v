@@ -3,7 +3,7 @@
 module line_sequencer (
     input  wire        clk,
     input  wire        rst_n_core,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        init_busy,
     input  wire [15:0] fence_line,
     input  wire        fence_taken,
@@ -129,7 +129,7 @@ module line_sequencer (
     clock_gate u_gate_snapshot (
         .clk         (clk),
         .enable      (line_begin),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_snapshot)
     );
 
@@ -153,7 +153,7 @@ module line_sequencer (
     clock_gate u_gate_chain_head (
         .clk         (clk),
         .enable      (grant_taken),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_chain_head)
     );
 
@@ -169,7 +169,7 @@ module line_sequencer (
     clock_gate u_gate_line (
         .clk         (clk),
         .enable      (line_end),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_line)
     );
 

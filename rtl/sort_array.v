@@ -7,7 +7,7 @@ module sort_array #(
     input  wire        clk_low,
     input  wire        clk_high,
     input  wire        rst_n,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        sort_clear,
     input  wire        cross_valid,
     input  wire [24:0] cross_entry,
@@ -122,7 +122,7 @@ module sort_array #(
             sort_entry u_entry (
                 .clk           (entry_clk),
                 .rst_n         (rst_n),
-                .scan_en       (scan_en),
+                .shift_en      (shift_en),
                 .clear         (clear_q),
                 .insert        (block_insert[index/BLOCK_SIZE]),
                 .pop           (pop),

@@ -3,7 +3,7 @@
 module sort_entry (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        clear,
     input  wire        insert,
     input  wire        pop,
@@ -32,7 +32,7 @@ module sort_entry (
     clock_gate u_gate (
         .clk         (clk),
         .enable      (load),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (gated_clk)
     );
 

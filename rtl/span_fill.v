@@ -3,7 +3,7 @@
 module span_fill (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        sorted_valid,
     input  wire [24:0] sorted_entry,
     input  wire        sorted_last,
@@ -53,7 +53,7 @@ module span_fill (
     clock_gate u_left_gate (
         .clk         (clk),
         .enable      (accept & ~have_left),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (left_clk)
     );
 
@@ -76,7 +76,7 @@ module span_fill (
     clock_gate u_span_gate (
         .clk         (clk),
         .enable      (create),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (span_clk)
     );
 
@@ -130,7 +130,7 @@ module span_fill (
     clock_gate u_range_gate (
         .clk         (clk),
         .enable      (span_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (range_clk)
     );
 
@@ -188,7 +188,7 @@ module span_fill (
     clock_gate u_dose_gate (
         .clk         (clk),
         .enable      (range_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (dose_clk)
     );
 
@@ -246,7 +246,7 @@ module span_fill (
             clock_gate u_slot_gate (
                 .clk         (clk),
                 .enable      (queue_push & (queue_write == slot)),
-                .test_enable (scan_en),
+                .test_enable (shift_en),
                 .gated_clk   (slot_clk)
             );
 
@@ -324,7 +324,7 @@ module span_fill (
     clock_gate u_walk_gate (
         .clk         (clk),
         .enable      (queue_pop),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (walk_clk)
     );
 
@@ -363,7 +363,7 @@ module span_fill (
     clock_gate u_word_gate (
         .clk         (clk),
         .enable      (queue_pop | walk_active),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (word_clk)
     );
 
@@ -421,7 +421,7 @@ module span_fill (
     clock_gate u_term_gate (
         .clk         (clk),
         .enable      (walk_active),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (term_clk)
     );
 
@@ -457,7 +457,7 @@ module span_fill (
     clock_gate u_add_gate (
         .clk         (clk),
         .enable      (term_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (add_clk)
     );
 
@@ -514,21 +514,21 @@ module span_fill (
     clock_gate u_write_gate (
         .clk         (clk),
         .enable      (add_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (write_clk)
     );
 
     clock_gate u_written_gate (
         .clk         (clk),
         .enable      (write_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (written_clk)
     );
 
     clock_gate u_settle_gate (
         .clk         (clk),
         .enable      (written_valid),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (settle_clk)
     );
 

@@ -8,7 +8,7 @@ module spi_regs (
     output wire        spi_miso,
     input  wire        rst_n,
     input  wire        test_mode,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        clk,
     input  wire        rst_n_chip,
     output reg  [7:0]  dose,
@@ -82,7 +82,7 @@ module spi_regs (
         .miso_clk         (miso_clk),
         .rst_n            (rst_n),
         .test_mode        (test_mode),
-        .scan_en          (scan_en),
+        .shift_en         (shift_en),
         .spi_cs_n         (spi_cs_n),
         .spi_mosi         (spi_mosi),
         .spi_miso         (spi_miso),
@@ -173,7 +173,7 @@ module spi_regs (
     clock_gate u_dose_gate (
         .clk         (clk),
         .enable      (write_request && (write_addr == ADDR_DOSE)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_dose)
     );
 
@@ -189,7 +189,7 @@ module spi_regs (
     clock_gate u_corner_lines_gate (
         .clk         (clk),
         .enable      (write_request && (write_addr == ADDR_CORNER_LINES)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_corner_lines)
     );
 
@@ -205,7 +205,7 @@ module spi_regs (
     clock_gate u_vmin_gate (
         .clk         (clk),
         .enable      (write_request && (write_addr == ADDR_VMIN)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_vmin)
     );
 
@@ -221,7 +221,7 @@ module spi_regs (
     clock_gate u_vstep_gate (
         .clk         (clk),
         .enable      (write_request && (write_addr == ADDR_VSTEP)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_vstep)
     );
 
@@ -237,7 +237,7 @@ module spi_regs (
     clock_gate u_contour_gate (
         .clk         (clk),
         .enable      (write_request && (write_addr == ADDR_CONTOUR)),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_contour)
     );
 
@@ -285,7 +285,7 @@ module spi_regs (
     clock_gate u_read_hold_gate (
         .clk         (clk),
         .enable      (read_request),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_read_hold)
     );
 

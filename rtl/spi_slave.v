@@ -5,7 +5,7 @@ module spi_slave (
     input  wire        miso_clk,
     input  wire        rst_n,
     input  wire        test_mode,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        spi_cs_n,
     input  wire        spi_mosi,
     output wire        spi_miso,
@@ -58,7 +58,7 @@ module spi_slave (
     clock_gate u_write_hold_gate (
         .clk         (spi_clk_dom),
         .enable      (write_fire),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_write_hold)
     );
 

@@ -3,7 +3,7 @@
 module step_divider (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
+    input  wire        shift_en,
     input  wire        start,
     input  wire [16:0] x_start,
     input  wire [16:0] x_end,
@@ -83,7 +83,7 @@ module step_divider (
     clock_gate u_gate_shift (
         .clk         (clk),
         .enable      (start | iterate),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_shift)
     );
 
@@ -105,7 +105,7 @@ module step_divider (
     clock_gate u_gate_divisor (
         .clk         (clk),
         .enable      (start),
-        .test_enable (scan_en),
+        .test_enable (shift_en),
         .gated_clk   (clk_divisor)
     );
 

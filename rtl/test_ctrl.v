@@ -12,6 +12,7 @@ module test_ctrl #(
     input  wire        spi_sclk,
     input  wire [7:0]  dose_data_low,
     input  wire        dose_clk_raw,
+    output wire        shift_en,
     output wire [3:0]  clk_group,
     output wire        edge_clk_dom,
     output wire        spi_clk_dom,
@@ -21,7 +22,6 @@ module test_ctrl #(
 );
 
     reg  [1:0] stagger_count;
-    wire       shift_mode;
     wire [3:0] group_enable;
     wire       spi_sclk_inverted;
 
@@ -34,15 +34,22 @@ module test_ctrl #(
         end
     end
 
+    // Derive the scan enable
+    // scan_en selects shift only while test_mode is high. This one net is the test enable of every functional clock gate and, after stitching, the scan enable of every scan flop, so function mode ignores scan_en.
+    scan_enable_gate u_shift_en_gate (
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .shift_en  (shift_en)
+    );
+
     // Open one group per slot in shift
-    assign shift_mode = test_mode & scan_en;
-    assign group_enable[0] = ~shift_mode | (stagger_count == 2'd0);
-    assign group_enable[1] = ~shift_mode | (stagger_count == 2'd1);
-    assign group_enable[2] = ~shift_mode | (stagger_count == 2'd2);
-    assign group_enable[3] = ~shift_mode | (stagger_count == 2'd3);
+    assign group_enable[0] = ~shift_en | (stagger_count == 2'd0);
+    assign group_enable[1] = ~shift_en | (stagger_count == 2'd1);
+    assign group_enable[2] = ~shift_en | (stagger_count == 2'd2);
+    assign group_enable[3] = ~shift_en | (stagger_count == 2'd3);
 
     // Gate group clocks
-    // The test enable is tied low because the stagger count, not scan_en, must decide which group shifts.
+    // The test enable is tied low because the stagger count, not shift_en, must decide which group shifts.
     clock_gate u_group_gate0 (
         .clk         (clk_core),
         .enable      (group_enable[0]),

@@ -7,6 +7,7 @@ import odb
 SCAN_FLOP = "sg13g2_sdfrbpq_"
 SPARE = "spare_"
 GROUP_GATE = "u_core/u_test_ctrl/u_group_gate"
+SHIFT_GATE = "u_core/u_test_ctrl/u_shift_en_gate/u_cell"
 
 
 def read_rows(path):
@@ -100,9 +101,32 @@ def main():
              if inst.getMaster().getName().startswith(SCAN_FLOP) and not inst.getName().startswith(SPARE)}
     spares = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP) and inst.getName().startswith(SPARE))
     print(f"check chains: {len(flops)} scan flops in the database, and {spares} spare flops off the chains")
-    enable = pad_output(block, pads.get("scan_en", ""))
-    if enable is None:
-        failures.append("scan_en pad not found")
+    # The scan enable is the gate of scan_en with test_mode, so that function mode ignores scan_en
+    enable = None
+    gate = block.findInst(SHIFT_GATE)
+    if gate is None or not gate.getMaster().getName().startswith("sg13g2_and2_"):
+        failures.append(f"{SHIFT_GATE} is not an AND2 cell")
+    else:
+        enable = gate.findITerm("X")
+        for pin, signal in (("A", "scan_en"), ("B", "test_mode")):
+            pad = pad_output(block, pads.get(signal, ""))
+            if pad is None:
+                failures.append(f"{signal} pad not found")
+            elif not same_pin(source_pin(gate.findITerm(pin)), pad):
+                failures.append(f"{SHIFT_GATE} input {pin} is not the {signal} pad")
+
+    # Every functional clock gate takes the same enable as its test enable; the group gates tie theirs low
+    clock_gates = 0
+    for inst in block.getInsts():
+        name = inst.getName()
+        if "lgcp" not in inst.getMaster().getName() or name.startswith(GROUP_GATE) or name.startswith(SPARE):
+            continue
+        clock_gates += 1
+        if not same_pin(source_pin(inst.findITerm("SCE")), enable):
+            failures.append(f"clock gate {name}: test enable is not the scan enable")
+    print(f"check chains: {clock_gates} functional clock gates")
+    if clock_gates == 0:
+        failures.append("no functional clock gate found")
 
     # Check every chain
     listed = set()
@@ -129,7 +153,7 @@ def main():
             if clock_group(inst.findITerm("CLK")) != group:
                 failures.append(f"chain {chain}: {inst.getName()} is not clocked by group {group}")
             if not same_pin(source_pin(inst.findITerm("SCE")), enable):
-                failures.append(f"chain {chain}: {inst.getName()} scan enable is not the scan_en pad")
+                failures.append(f"chain {chain}: {inst.getName()} scan enable is not {SHIFT_GATE}/X")
             if not same_pin(source_pin(inst.findITerm("SCD")), previous):
                 failures.append(f"chain {chain}: {inst.getName()} scan data does not come from the previous stage")
             previous = inst.findITerm("Q")

@@ -118,9 +118,9 @@ reason = "In test mode every domain takes a group clock, the reset synchronizers
 
 # Scan stitched after placement
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0 }
+hold = { test_mode = 0 }
 stage = "layout"
-reason = "Scan flops are swapped in before the power grid and stitched after placement; in function mode test_mode and scan_en are low, so the chains are compared there, and the shift simulation tests them in shift."
+reason = "Scan flops are swapped in before the power grid and stitched after placement; function mode holds test_mode low and leaves scan_en free, since every scan enable is scan_en gated by test_mode, so the chains are compared there with scan_en at either level, and the shift simulation tests them in shift."
 
 # Outputs strobed by the tester in capture
 [[timing.port]]

@@ -973,6 +973,53 @@ module briar_vrc_tb;
     expect_register(ADDR_FENCE, 16'h0002, "beat overrun, FENCE");
   endtask
 
+  // Send a fence that lies 32,768 lines or more ahead of cur
+  // Fences for lines 20,000 and 32,771 are both accepted. With dose_ready held low, lines 0 and 1 fill both row
+  // buffers and cur stops at 2, where the second fence is 32,769 lines ahead, so ingest holds it and FENCE reads
+  // 20,000. Once the east port drains, the second fence takes effect at cur = 4, and the lines follow one another
+  // with no gap, all zero. They run on towards line 32,771, so the check ends the run.
+  task automatic test_far_fence();
+    localparam int FIRST_FENCE = 20000;
+    localparam int SECOND_FENCE = 32771;
+    localparam int CHECK_LINES = 8;
+    logic [15:0] line;
+    case_name = "far fence";
+    records[0] = {1'b0, 2'd1, 110'h0, 16'(FIRST_FENCE)};
+    records[1] = {1'b0, 2'd1, 110'h0, 16'(SECOND_FENCE)};
+    for (int i = 0; i < 2 * CHECK_LINES * LINE_BEATS; i++) expected_beats[i] = 17'h0;
+    case_records = 2;
+    case_lines = 2 * CHECK_LINES;
+
+    // Hold the receiver full before line 0 is ready
+    @(posedge clk_core);
+    #(READY_DELAY_NS);
+    ready_episode++;
+    episode_beats = 0;
+    dose_ready = 1'b0;
+    start_case();
+    while (send_record < send_count) @(posedge edge_clk);
+    wait_core_cycles(100);
+    expect_register(ADDR_RECORDS, 16'd2, "far fence, RECORDS with both fences sent");
+    expect_register(ADDR_LINE, 16'd2, "far fence, LINE with both row buffers full");
+    expect_register(ADDR_FENCE, 16'(FIRST_FENCE), "far fence, FENCE while the second fence is 32,769 lines ahead of cur");
+
+    // Drain, and let the second fence take effect
+    @(posedge clk_core);
+    #(READY_DELAY_NS);
+    dose_ready = 1'b1;
+    wait_streaming(CHECK_LINES, 0, "far fence");
+    expect_register(ADDR_FENCE, 16'(SECOND_FENCE), "far fence, FENCE once the second fence is within reach of cur");
+    expect_status_bit(STATUS_WAITING_FOR_FENCE, 1'b0, "far fence, waiting_for_fence with lines to run");
+    expect_register(ADDR_ERROR, 16'h0000, "far fence, ERROR");
+    spi_read(ADDR_LINE, line);
+    if (line <= 16'(CHECK_LINES))
+      fail($sformatf("far fence: LINE reads %0d after line %0d started", line, CHECK_LINES));
+    if (line_cycles_max > LINE_CYCLES_LIMIT)
+      fail($sformatf("far fence: longest line interval %0d core cycles exceeds %0d", line_cycles_max, LINE_CYCLES_LIMIT));
+    $display("far fence: %0d lines received, LINE %0d, FENCE %0d, longest line interval %0d core cycles",
+             rx_lines_done, line, SECOND_FENCE, line_cycles_max);
+  endtask
+
   task automatic test_limits();
     run_case("saturate");
     core_reset_idle();
@@ -983,6 +1030,9 @@ module briar_vrc_tb;
     check_error_clear("rules");
     core_reset_idle();
     test_beat_overrun();
+    clear_errors("beat overrun");
+    core_reset_idle();
+    test_far_fence();
   endtask
 
   task automatic test_backpressure();
@@ -1298,6 +1348,25 @@ module briar_vrc_tb;
     expect_register(ADDR_ID, 16'h5652, "ID after test mode");
     expect_register(ADDR_DOSE, 16'h0080, "DOSE after rst_n in function mode");
     wait_ready("rst_n after test mode");
+    test_scan_en_function();
+  endtask
+
+  // Hold scan_en high in function mode
+  // scan_en selects shift only while test_mode is high, so with test_mode low a written register keeps its value,
+  // no register loads on its own, and a job runs as with scan_en low.
+  task automatic test_scan_en_function();
+    @(posedge clk_core);
+    #(READY_DELAY_NS);
+    scan_en = 1'b1;
+    spi_write(ADDR_DOSE, 16'd100);
+    #(5000.0);
+    expect_register(ADDR_DOSE, 16'd100, "DOSE with scan_en high in function mode");
+    expect_register(ADDR_RECORDS, 16'd0, "RECORDS with scan_en high in function mode");
+    expect_register(ADDR_ERROR, 16'h0000, "ERROR with scan_en high in function mode");
+    expect_register(ADDR_LINE, 16'd0, "LINE with scan_en high in function mode");
+    run_case("basic");
+    scan_en = 1'b0;
+    $display("scan_en high in function mode: registers held and case basic ran");
   endtask
 
   task automatic test_reset_min();

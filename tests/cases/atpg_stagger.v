@@ -53,10 +53,10 @@ module atpg_stagger (clk, tm, se, rst_n, si0, si1, a, so0, so1);
  sg13g2_slgcp_1 u_gg0 (.GATE(en0), .SCE(lo), .CLK(clk_c), .GCLK(clk_g0));
  sg13g2_slgcp_1 u_gg1 (.GATE(en1), .SCE(lo), .CLK(clk_c), .GCLK(clk_g1));
 
- sg13g2_sdfrbpq_1 u_f0 (.CLK(clk_g0), .RESET_B(rst_c), .D(d0), .SCD(si0_c), .SCE(se_c), .Q(q0));
- sg13g2_sdfrbpq_1 u_f1 (.CLK(clk_g0), .RESET_B(rst_c), .D(q0), .SCD(q0), .SCE(se_c), .Q(q1));
- sg13g2_sdfrbpq_1 u_f2 (.CLK(clk_g1), .RESET_B(rst_c), .D(d2), .SCD(si1_c), .SCE(se_c), .Q(q2));
- sg13g2_sdfrbpq_1 u_f3 (.CLK(clk_g1), .RESET_B(rst_c), .D(q2), .SCD(q2), .SCE(se_c), .Q(q3));
+ sg13g2_sdfrbpq_1 u_f0 (.CLK(clk_g0), .RESET_B(rst_c), .D(d0), .SCD(si0_c), .SCE(sh), .Q(q0));
+ sg13g2_sdfrbpq_1 u_f1 (.CLK(clk_g0), .RESET_B(rst_c), .D(q0), .SCD(q0), .SCE(sh), .Q(q1));
+ sg13g2_sdfrbpq_1 u_f2 (.CLK(clk_g1), .RESET_B(rst_c), .D(d2), .SCD(si1_c), .SCE(sh), .Q(q2));
+ sg13g2_sdfrbpq_1 u_f3 (.CLK(clk_g1), .RESET_B(rst_c), .D(q2), .SCD(q2), .SCE(sh), .Q(q3));
  sg13g2_buf_1 u_so0 (.A(q1), .X(so0_c));
  sg13g2_buf_1 u_so1 (.A(q3), .X(so1_c));
 
