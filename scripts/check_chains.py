@@ -101,7 +101,9 @@ def main():
              if inst.getMaster().getName().startswith(SCAN_FLOP) and not inst.getName().startswith(SPARE)}
     spares = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP) and inst.getName().startswith(SPARE))
     print(f"check chains: {len(flops)} scan flops in the database, and {spares} spare flops off the chains")
-    # The scan enable is the gate of scan_en with test_mode, so that function mode ignores scan_en
+
+    # Check the scan enable gate
+    # The chains and clock gates take scan_en gated by test_mode, so that function mode ignores scan_en.
     enable = None
     gate = block.findInst(SHIFT_GATE)
     if gate is None or not gate.getMaster().getName().startswith("sg13g2_and2_"):
@@ -115,7 +117,8 @@ def main():
             elif not same_pin(source_pin(gate.findITerm(pin)), pad):
                 failures.append(f"{SHIFT_GATE} input {pin} is not the {signal} pad")
 
-    # Every functional clock gate takes the same enable as its test enable; the group gates tie theirs low
+    # Check the functional clock gates
+    # The group gates are left out, since their test enables are tied low.
     clock_gates = 0
     for inst in block.getInsts():
         name = inst.getName()
