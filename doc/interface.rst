@@ -90,7 +90,7 @@ input-port resets leave them as they are, CONTROL included.
    0x06  VSTEP         RW      0x0000  [7:0] velocity increase per line from a corner
    0x07  CONTOUR       RW      0x0000  [7:0] contour dose at weight 1.0
    0x08  LINE          RO      0x0000  [15:0] cur, the next line to process
-   0x09  FENCE         RO      0xFFFF  [15:0] F, the last fence taken
+   0x09  FENCE         RO      0xFFFF  [15:0] the last fence to take effect
    0x0A  RECORDS       RO      0x0000  [15:0] records taken since the last rst_n or core reset
    0x0B  ERROR         RW1C    0x0000  [0] late_edge, [1] far_edge, [2] bad_record, [3]
                                        sort_overflow, [4] odd_crossings, [5] beat_overrun
@@ -98,7 +98,8 @@ input-port resets leave them as they are, CONTROL included.
 
 LINE, FENCE and RECORDS show core state and return to their reset values
 after a core reset as well. FENCE reads 0xFFFF both before the first fence and after a fence for
-line 65,535.
+line 65,535. While an accepted fence waits in ingest, FENCE reads the one before it (see Ingest
+rules in the Briar-VRC specification).
 
 .. table:: STATUS bits
 

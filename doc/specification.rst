@@ -70,9 +70,7 @@ in the order of the table, and the first that matches decides.
    condition                                     outcome
    ============================================  ===============================================
    type 2 or 3, or an edge with ylen = 0         bad record, dropped, ERROR.bad_record set
-   fence with ``1 <= (L - F) mod < 32768``       ``F := L``, after every earlier record has been
-                                                 fully written into the segment store and its
-                                                 bin
+   fence with ``1 <= (L - F) mod < 32768``       accepted, ``F := L``
    any other fence                               ignored, no error
    edge with ``d = (y0 - F - 1) mod < 256``      accepted
    edge with ``256 <= d < 32768``                far ahead, dropped, ERROR.far_edge set
@@ -82,11 +80,15 @@ in the order of the table, and the first that matches decides.
 Before the first fence ``F`` is 16'hFFFF, so edges with y0 of 0 to 255 are
 accepted and the first fence must name a line from 0 to 32,766.
 
-An accepted edge can stall ingest, which then back-pressures the west port
-and drops nothing. It waits while ``(y0 - cur) mod >= 256``, where ``cur`` is
-the next line that intersect will process, and while the free-slot list is
-empty. Both waits end by themselves as long as the controller keeps the rules
-below and the east port drains.
+An accepted edge or fence can stall ingest, which then back-pressures the
+west port and drops nothing. An edge waits while ``(y0 - cur) mod >= 256``,
+where ``cur`` is the next line that intersect will process, and while the
+free-slot list is empty. A fence waits while ``(L - cur) mod >= 32768``. It
+takes effect for the line sequence and FENCE once every earlier record has
+been fully written into the segment store and its bin and that wait has
+ended, while later records are checked against the new ``F`` at once. The
+waits end by themselves as long as the controller keeps the rules below and
+the east port drains.
 
 The RECORDS register counts every record that ingest has taken, that is,
 whose eighth beat has left the beat FIFO, whatever its outcome. It is 16 bits
@@ -272,8 +274,9 @@ Line sequence
 -------------
 
 intersect owns ``cur``, the next line to process, which is 0 after reset.
-Line ``cur`` starts when the initialization pass has ended, a fence has been
-taken with ``(F - cur) mod < 32768``, and a zeroed row buffer is free. Then:
+Line ``cur`` starts when the initialization pass has ended, the last fence
+``L`` to take effect covers it with ``(L - cur) mod < 32768``, and a zeroed
+row buffer is free. Then:
 
 #. DOSE, CONTOUR, CORNER_LINES, VMIN and VSTEP are copied into the line
    snapshot, which intersect and span_fill use for the whole line.
@@ -475,7 +478,8 @@ capture mode all four are open. In shift, a 2-bit stagger counter on the
 ungated clk_core opens gate ``k`` only while the count equals ``k``, so each
 group shifts at 25 MHz and the four groups take turns. Functional clock gates
 sit below the group trees, one for each register bank of 8 bits or more with
-a common enable, with scan_en as test enable.
+a common enable. Their test enable is shift_en, scan_en gated by test_mode in
+one cell of test_ctrl (u_shift_en_gate), so function mode ignores scan_en.
 
 In test mode, clock muxes at the root replace edge_clk by clk_group[0] and
 spi_sclk by clk_group[3], so those domains shift with their groups. The
@@ -497,7 +501,7 @@ There are 8 chains in 4 groups. Chain ``c`` belongs to group ``c / 2``
 two stagger counter flops and the spare flops (see Spare cells) are the only
 flops left out of the chains. Scan
 replacement and stitching run on the placed design and order each chain by
-location. A chain never ends on the first stage of a synchronizer, to keep
+location. Every scan flop's scan enable is shift_en. A chain never ends on the first stage of a synchronizer, to keep
 that stage's output net short and its resolution time intact.
 
 Chains must lie within 5% of each other in length, and the two chains of a
@@ -1123,7 +1127,7 @@ keeps a bound of one core period on a crossing or an asynchronous port and
 goes with a false path for hold alone. The multicycle pair moves the dose
 outputs' checks to the dose_clk edge that captures them. The only full false
 path is in shift mode and ends at the D pins of the edge port's capture
-flops, which load their SCD input while scan_en is high. The SCD pins under
+flops, which load their SCD input while shift_en is high. The SCD pins under
 the func bounds are links of the scan chains between clock domains, which
 carry data only in shift. Among the D pins under the bound from edge_clk to
 clk_core are ingest's record registers, which take the beat FIFO's words
