@@ -23,8 +23,8 @@ board loads are 10 pF.
    rst_n            in   1      async            chip reset, active low, at least 20 ns
    test_mode        in   1      static           1 selects scan test
    scan_en          in   1      static           1 selects shift while test_mode is 1
-   edge_clk         in   1                       100 MHz clock forwarded by the controller, must
-                                                 run while rst_n is high
+   edge_clk         in   1                       clock of at most 100 MHz forwarded by the
+                                                 controller, must run while rst_n is high
    edge_data        in   16     edge_clk         beat data, sampled on the rising edge
    edge_valid       in   1      edge_clk         beat valid
    edge_ready       out  1      edge_clk  0      almost-full flag of the beat FIFO
@@ -111,9 +111,12 @@ rules in the Briar-VRC specification).
    2    input_in_reset     the input path is held in reset or has not yet been released
    3    line_active        a line is being walked or filled
    4    free_list_empty    the segment store has no free slot
-   5    waiting_for_fence  intersect is idle because no fence covers line cur, and the
+   5    waiting_for_fence  intersect is idle, no fence covers line cur, and the
                            initialization pass has ended
    ===  =================  ============================================================
+
+During a core reset, until its initialization pass starts, STATUS reads 0x16
+(core_in_reset, input_in_reset and free_list_empty).
 
 The ERROR bits are set by the events given in the sections Ingest rules and
 Sorting and pairing of the Briar-VRC specification, and beat_overrun by a
@@ -160,6 +163,7 @@ the 16th rising edge, so you sample it at the 17th.
    frame that ends before its last rising edge                  ignored, and a read returns
                                                                 nothing
    frames during a core or input-port reset                     served as usual
+   spi_sclk running while spi_cs_n is high                      ignored, and spi_miso stays low
    ===========================================================  ===============================
 
 The SPI side holds the address and data of a write in flops that only rst_n
@@ -208,15 +212,17 @@ edge. A beat is transferred at each rising edge of dose_clk at which you see
 dose_valid high. Lines follow each other without an idle beat when the next
 line is ready, and dose_valid is low while no line is ready.
 
-dose_ready is your almost-full flag and is asynchronous to the chip. After
-it falls at the pin, the chip sends at most 4 more beats, which you must
-accept, and then holds dose_valid low until it sees dose_ready high again.
-The line continues where it stopped, and dose_line_start is not repeated.
+dose_ready is your almost-full flag and is asynchronous to the chip. You
+sample at most 4 more beats after it falls at the pin, which you must
+accept, and the chip then holds dose_valid low until it sees dose_ready high
+again. The line continues where it stopped, and dose_line_start is not
+repeated.
 
 dose_valid and dose_line_start are low while rst_n is low and until a line
 is ready after it. A core reset drops dose_valid at a rising edge of
-dose_clk, so every beat you see is complete, and the line in progress is
-abandoned. The input-port reset leaves the dose port alone.
+dose_clk within 7 core cycles of the write's 24th rising spi_sclk edge, so
+every beat you see is complete, and the line in progress is abandoned. The
+input-port reset leaves the dose port alone.
 
 Test pins
 =========
@@ -355,6 +361,6 @@ Almost-full skid
 
 On the edge port the FIFO keeps room for the 8 beats that you may send after
 edge_ready falls. A beat beyond those 8 may find the FIFO full, and is then
-dropped with ERROR.beat_overrun. On the dose port the chip sends at most 4
-beats after dose_ready falls, and you must keep room for them.
+dropped with ERROR.beat_overrun. On the dose port you sample at most 4 beats
+after dose_ready falls at the pin, and you must keep room for them.
 

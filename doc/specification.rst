@@ -60,9 +60,11 @@ that every edge with ``y0 <= L`` has been sent. Its other bits are ignored.
 Ingest rules
 ============
 
-Ingest handles records strictly in the order received. It keeps ``F``, the
-last fence accepted, which is 16'hFFFF ("none") after reset. Checks are made
-in the order of the table, and the first that matches decides.
+Ingest decides each record's outcome in the order received. A dropped
+record is counted and sets its ERROR bit at once, even while an earlier
+accepted edge or fence waits. Ingest keeps ``F``, the last fence accepted,
+which is 16'hFFFF ("none") after reset. Checks are made in the order of the
+table, and the first that matches decides.
 
 .. table:: Record outcome
 
@@ -165,12 +167,11 @@ Sorting and pairing
 Each crossing becomes a 25-bit entry ``{xc[16:0], w[7:0]}``, compared as one
 unsigned number. sort_array keeps the SORT_DEPTH smallest entries of the
 line. Further entries are dropped and set ERROR.sort_overflow. SORT_DEPTH is
-a parameter of briar_core, 64 until the first synthesis, and is then fixed
-within 48 to 96.
+62.
 
 The sorted entries ``e0 <= e1 <= ...`` are paired into spans (e0, e1),
-(e2, e3) and so on. An odd count drops the last entry and sets
-ERROR.odd_crossings.
+(e2, e3) and so on. An odd number of kept entries drops the last one and
+sets ERROR.odd_crossings.
 
 Span dose
 ---------
@@ -812,9 +813,9 @@ synchronizer and 4 of hold-off) can take longer and is counted instead.
    write clearing input_reset   200 ns   5 core + 8 edge_clk cycles = 124 ns
    ===========================  =======  ==========================================
 
-The limit is the time within which edge_ready rises. After rst_n rises,
-dose_clk toggles within 3 core cycles, and the first SPI frame may start
-after 100 ns. The SPI slave is unaffected by the core and input-port resets.
+The limit is the time within which edge_ready rises, with edge_clk at
+100 MHz. After rst_n rises, dose_clk toggles within 3 core cycles, and the
+first SPI frame may start after 100 ns. The SPI slave is unaffected by the core and input-port resets.
 
 Floorplan
 =========
