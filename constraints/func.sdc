@@ -18,8 +18,9 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Select functional mode
-# test_mode low selects function mode whatever scan_en does, because scan_en reaches the design only through its gate with test_mode.
+# test_mode low selects function mode at either level of scan_en, since scan_en reaches the design only through its gate with test_mode. scan_en is also set low to give the static pin a value, and its level changes no path here.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
