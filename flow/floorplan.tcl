@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for 52% utilization
-# Cells get their scan twins next, and the clock tree and repair add about 15% on top, so the core is sized for that final area.
+# Estimate the core area at 52% utilization
+# Cells get their scan twins next, and the clock tree and repair add about 15% on top, so the estimate counts that final area.
 set target_utilization 0.52
 set growth_allowance 1.15
 set planned_cells [expr {($cell_area + $scan_growth) * $growth_allowance}]
@@ -85,20 +85,22 @@ set core_margin [expr {$io_offset + $corner_size + $ring_gap}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 
 # Derive the core width
-# The north macro row (u_seg_lo, u_ael_a, u_ael_b and two 40 um gaps) sets the least width.
+# The die width of 2,144 um is the outline fixed at RTL freeze for 52% utilization, so a later netlist keeps it and the core takes the width it leaves. The north macro row (u_seg_lo, u_ael_a, u_ael_b and two 40 um gaps) sets the least width.
 set site_width 0.48
 set row_height 3.78
 set north_row [expr {784.48 + 40.0 + 236.8 + 40.0 + 236.8}]
-set core_width [expr {max($core_area / $core_height, $north_row)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width 2144
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+if {$core_width < $north_row} {
+    error [format "floorplan: the core is %.2f um wide, narrower than the north macro row" $core_width]
+}
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
-set die_width [expr {ceil(2 * $core_margin + $core_width)}]
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan growth %.0f um2 over %d flops" $macro_area $cell_area $scan_growth $flop_count]
 puts [format "floorplan: planned cells (%.0f + %.0f) x %.2f = %.0f um2" $cell_area $scan_growth $growth_allowance $planned_cells]
-puts [format "floorplan: core (%.0f + %.0f) / %.2f = %.0f um2" $macro_area $planned_cells $target_utilization $core_area]
+puts [format "floorplan: core (%.0f + %.0f) / %.2f = %.0f um2 wanted, %.0f um2 in the fixed outline, %.1f%% planned utilization" $macro_area $planned_cells $target_utilization $core_area [expr {$core_width * $core_height}] [expr {100.0 * ($macro_area + $planned_cells) / ($core_width * $core_height)}]]
 
 # Create the die, core and rows
 initialize_floorplan -site CoreSite \
