@@ -59,3 +59,6 @@ row comes from the sign-off run with extracted parasitics.
    "full32, release 1.4 from an empty build", d0168ce, "GDS, full sign-off (PASS), I/O supply analysis, then --release (PASS); routed DEF, final DEF and netlist equal to full31", +0.328, 0, +0.040, 0, 0, "665,622", signoff_15.rst
    "cls15, seq15, int15, fc15: ATPG with the usual classes on full31's netlist", "work toward 6b6aec4", "replay of release 1.3's patterns, reset patterns, flush simulation, pattern and timing simulation, fault injection (PASS)", n/a, n/a, n/a, n/a, n/a, n/a, atpg_02.rst
    "full33, release 1.5 from an empty build", 6b6aec4, "GDS, full sign-off (PASS), ATPG at 98.64% with 0 mismatches, timing simulation (PASS), I/O supply analysis, then --release (PASS); final DEF and netlist equal to full32", +0.328, 0, +0.040, 0, 0, "665,622", signoff_16.rst
+   "full34 at 2ac0e1b and 9cdab56, scan enable gate and fence wait", "2ac0e1b, 9cdab56", "stitch, then stopped for a comment commit and for CI's early failure on scan_en's input delay", n/a, n/a, n/a, n/a, n/a, n/a, signoff_17.rst
+   "full34 at 003af9b, from an empty build", 003af9b, "GDS, full sign-off (FAIL: goals on a 2,145 um die, record)", +0.147, 0, +0.046, 0, 0, "664,428", signoff_17.rst
+   "full34, die width fixed, from an empty build", 032b669, "GDS, full sign-off (FAIL: electrical on one SRAM output pin's load, record), ATPG at 98.65% with 0 mismatches", +0.099, 0, +0.051, 0, 0, "665,965", signoff_17.rst
