@@ -39,12 +39,28 @@ passed, and sign-off failed two checks::
 
 The capacitance item fails in each of the nine mode and corner pairs on the
 same pin. The net from u_seg_lo's A_DOUT[1] reaches one load, the second
-ECO round's limit buffer ``u_core/u_seg_lo/eco2_limit_buffer26600``, which
-the ECO's legalization left at (541.0, 1757.7) um, 444 um (Manhattan) from
-the pin at (402.6, 2064.0) um, with 625 um of wire between them. Its
-neighbour A_DOUT[0] reaches its read flop 34 um away. Why the buffer was
-placed there was not traced. The mend, a buffer kept beside the pin or an
-ECO check of an added buffer's distance from its driver, needs another run.
+ECO round's limit buffer ``u_core/u_seg_lo/eco2_limit_buffer26600`` at
+(541.0, 1757.7) um, 444 um (Manhattan) from the pin at (402.6, 2064.0) um,
+with 625 um of wire between them. Its neighbour A_DOUT[0] reaches its read
+flop 34 um away. Reading the read flop's place in every stage's database
+shows the cause:
+
+.. table:: u_seg_lo/rdata[1] by stage
+
+   ==========================  ======================  ================
+   database                    place (um)              cell
+   ==========================  ======================  ================
+   4_place to 8_route          (394.1, 2037.4)         sg13g2_sdfrbpq_1
+   8_eco, 8_eco2               (450.7, 1765.3)         sg13g2_sdfrbpq_2
+   ==========================  ======================  ================
+
+The first ECO round buffered the flop's output (``eco: buffer 41 at the
+driver of u_core/seg_rdata\[1\]``) and sized it up, and its legalization,
+which holds the 40,121 unchanged cells in place, found no room for the
+wider cell by the pin and moved it 272 um (``max displacement 447.8 u`` in
+that round). The second round then buffered the long net at its far end.
+The mend, read flops at memory pins kept at their size in the ECO or the
+ECO's legalization held to a short displacement, needs another run.
 
 The record items move with the new layout. Setup is met at every corner in
 every mode, the worst path being span_fill's write_addr[0] into
