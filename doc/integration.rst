@@ -14,13 +14,13 @@ checkout with an empty build folder. The chip is signed off: sign-off and
 its release bars both ended SIGNOFF PASS. Its figures are collected under
 Figures of release 1.5 and Limitations.
 
-Release 1.5 has two faults at the pins, which later commits mend in the
-RTL. With test_mode low, hold scan_en low as well, because scan_en high
-makes the gated registers load on every edge and every scan flop shift.
-Keep each fence within 32,767 lines of the line that LINE reads, because a
-fence further ahead stops every later line until a core reset. The mended
-chip (run full34) is not signed off yet, so these notes and the hand-off
-views remain release 1.5's.
+Release 1.5 has two faults at the pins. With test_mode low, hold scan_en
+low as well, because scan_en high makes the gated registers load on every
+edge and every scan flop shift. Keep each fence within 32,767 lines of the
+line that LINE reads, because a fence further ahead stops every later line
+until a core reset. Release 1.6 (commit ``d4964af``, run full35) mends both
+in the RTL on a new layout and is signed off. These notes give release
+1.5's figures, and release 1.6's hand-off views come from run full35.
 
 Release 1.5 keeps the RTL, constraints and layout of release 1.2 (commit
 ``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds reset
