@@ -9,29 +9,13 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-This is release 1.5, commit ``6b6aec4``, built by run full33 from a clean
-checkout with an empty build folder. The chip is signed off: sign-off and
-its release bars both ended SIGNOFF PASS. Its figures are collected under
-Figures of release 1.5 and Limitations.
-
-Release 1.5 has two faults at the pins. With test_mode low, hold scan_en
-low as well, because scan_en high makes the gated registers load on every
-edge and every scan flop shift. Keep each fence within 32,767 lines of the
-line that LINE reads, because a fence further ahead stops every later line
-until a core reset. Release 1.6 (commit ``d4964af``, run full35) mends both
-in the RTL on a new layout and is signed off. These notes give release
-1.5's figures, and release 1.6's hand-off views come from run full35.
-
-Release 1.5 keeps the RTL, constraints and layout of release 1.2 (commit
-``4cad8c9``): its GDS, netlist and SPEF describe the same chip. It adds reset
-patterns and the usual fault classes to the stuck-at test (see Test
-patterns). Release 1.4 (commit ``d0168ce``) added the I/O supply analysis
-with the package and board requirement (see Package and board), and release
-1.3 (commit ``72d94ca``) the stuck-at test patterns, their coverage and their
-simulation. Release 1.2 had changed the layout of release 1.1
-(commit ``29fe581``) on the same RTL: it added the spare cells below, and the
-tester changes the scan inputs 10 to 20 ns after the group edge instead of 0
-to 8 ns (see the tester set-up).
+These notes describe release 1.6, commit ``d4964af``, whose hand-off views
+come from run full35. At that commit the sign-off command and its release
+bars both ended SIGNOFF PASS on full35's build. That build was not made from
+an empty build folder at the release commit, because it reused the stages up
+to routing from commit ``032b669``, so the release is not yet signed off as
+its requirements define it. The figures are collected under Figures and
+Limitations.
 
 Die and pads
 ============
@@ -80,15 +64,14 @@ VSS pad joins, and the static IR-drop analysis assumes all of them. The
 timing corners pair the two ranges in the same order: slow is 1.08 V and
 3.0 V at 125 C, typical 1.2 V and 3.3 V at 25 C, and fast 1.32 V and 3.6 V
 at -40 C. The power and IR drop of the functional and the shift workloads
-are in Figures of release 1.5. Both rest on Liberty power tables and
-simulated activity.
+are in Figures. Both rest on Liberty power tables and simulated activity.
 
 Package and board
 =================
 
 The I/O supply analysis (``make io_supply``, the specification's Pad ring
 supply section) sets these requirements. Its report is ``supply/io_supply.txt``
-among the hand-off views, and the figures below are from run full32.
+among the hand-off views, and the figures below are from run full35.
 
 .. table:: Package and board requirements
 
@@ -206,8 +189,9 @@ in the sections Registers and SPI of the Briar-VRC interface document.
 The Resets section of the Briar-VRC specification derives these times.
 Bring the chip up in this order:
 
-#. Hold rst_n, test_mode and scan_en low. Start clk_core at 115 MHz and
-   edge_clk at 100 MHz. Keep spi_cs_n high and spi_sclk low.
+#. Hold rst_n and test_mode low. scan_en has no effect while test_mode is
+   low. Start clk_core at 115 MHz and edge_clk at 100 MHz. Keep spi_cs_n
+   high and spi_sclk low.
 #. Release rst_n after it has been low for at least 20 ns with both clocks
    running.
 #. From 100 ns after the release, read ID (0x5652) to check the link, and
@@ -352,10 +336,10 @@ test_mode holds low.
 Spare cells
 ===========
 
-From release 1.2 on, the chip carries 67 groups of spare gates and a spare
-scan flop each, 737 spare gates and flops with 134 tie cells, for a logic
-fix in the metal masks alone. No group lies within 50 um of a memory, so
-the channels between memories hold none. The Spare cells section of the specification
+The chip carries 69 groups of spare gates and a spare scan flop each, 759
+spare gates and flops with 138 tie cells, for a logic fix in the metal
+masks alone. No group lies within 50 um of a memory, so the channels
+between memories hold none. The Spare cells section of the specification
 gives their mix, rules and names, and ``spares/spare_cells.txt`` among the
 hand-off views lists every one with its group, cell and place. Every spare
 input is tied to its group's tie cells, and every output is open. To use a
@@ -397,9 +381,8 @@ with a manifest that names every file. Once ``make signoff`` has run,
    ``test/coverage.txt``                 fault counts by class, coverage, pattern count, test time
    ``test/undetected.txt``               every fault not detected, by class, with its proof
    ``test/pattern_sim.txt``              simulation of every pattern on the final netlist
-   ``test/timing_sim.txt``               the flush, the reset patterns and the first eight capture
-                                         patterns with SDF
-                                         at the slow and fast corners
+   ``test/timing_sim.txt``               the flush, the reset pattern and the first eight capture
+                                         patterns with SDF at the slow and fast corners
    ``ir/func/report.txt``,               IR-drop reports per rail (worst drop, its place, power,
    ``ir/shift/report.txt``               scaling, limit and activity source)
    ``ir/*/VDD_drop.png``,                drop maps of both rails for each workload
@@ -421,57 +404,53 @@ model is written in a session with only that corner loaded. The functional
 IR report is sign-off's own, and the shift report comes from ``make
 shift_ir`` on sign-off's slow-corner extraction.
 
-Figures of release 1.5
-======================
+Figures
+=======
 
-The figures below come from run full33, ``make signoff`` from a clean
-checkout of commit ``6b6aec4`` with an empty build folder, with extracted
-parasitics. Its final DEF and netlist equal those of release 1.2's run
-full30 and of runs full31 and full32, and so do the figures of the layout
-and of the I/O supply.
+The figures below come from run full35 with extracted parasitics, and those
+of the sign-off command from its run at commit ``d4964af`` on full35's build.
 
-.. table:: Figures of release 1.5 (run full33)
+.. table:: Figures of release 1.6 (run full35)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
    ==============================================  ========================================  ==================
-   setup slack, func, slow, typical and fast       +0.328, +3.043, +3.455 ns                 0 or more
-   hold slack, func, slow, typical and fast        +0.221, +0.117, +0.052 ns                 0 or more
-   setup slack, shift and capture, slow            +0.646 ns (rst_n bound to span_fill)      0 or more
-   hold slack, shift and capture, fast             +0.040 ns (chain link from                0 or more
-                                                   edge_data_q[13] to seg_remaining[1])
-   hold slack of the scan-in paths, shift, fast    9.381 ns (chain 2) to 10.524 ns           0 or more
-                                                   (chain 0)
-   clk_core insertion and skew, func               3.372 ns, 0.452 ns                        3.5 ns, 0.6 ns
-   shift groups 0 to 3, skew                       0.288, 0.452, 0.194, 0.346 ns             0.6 ns
-   power, functional workload, slow                24.92 mW (bench workload run)
-   power, shift workload, slow                     30.36 mW (gate-level shift with random
+   setup slack, func, slow, typical and fast       +0.083, +3.053, +3.460 ns                 0 or more
+   hold slack, func, slow, typical and fast        +0.230, +0.119, +0.052 ns                 0 or more
+   setup slack, shift and capture, slow            +0.338 ns (rst_n to                       0 or more
+                                                   u_intersect/writeback_slot[6])
+   hold slack, shift and capture, fast             +0.052 ns (chain link from                0 or more
+                                                   u_span_fill/left_entry[11] to
+                                                   u_spi_regs/u_slave/write_addr[3])
+   clk_core insertion and skew, func               3.199 ns, 0.377 ns                        3.5 ns, 0.6 ns
+   shift groups 0 to 3, skew                       0.253, 0.183, 0.150, 0.580 ns             0.6 ns
+   power, functional workload, slow                25.11 mW (bench workload run)
+   power, shift workload, slow                     30.44 mW (gate-level shift with random
                                                    data)
-   static IR drop, functional workload             0.138% at 24.92 mW                        1.6% at its power
-   static IR drop, shift workload                  0.145% VDD, 0.120% VSS at 1.25 x          2% at 1.25 x power
-                                                   30.36 mW
-   static IR drop, IOVDD and IOVSS ring            0.175 mV, 0.303 mV at 1.25 x 5.25 mA      2% at 1.25 x
+   static IR drop, functional workload             0.138% at 25.11 mW                        1.6% at its power
+   static IR drop, shift workload                  0.165% VDD, 0.164% VSS at 1.25 x          2% at 1.25 x power
+                                                   30.44 mW
+   static IR drop, IOVDD and IOVSS ring            0.175 mV, 0.304 mV at 1.25 x 5.25 mA      2% at 1.25 x
                                                    (shift, fast)                             current
    largest inductance per I/O supply pin           1.30 nH at fast, 2.82 nH at typical,      usual 1 to 10 nH
                                                    7.71 nH at slow                           (open)
    chain lengths                                   575 to 591 flops (2.8%)                   within 5%
-   spare gates and flops                           737 in 67 groups, 1.88% of the other
+   spare gates and flops                           759 in 69 groups, 1.94% of the other
                                                    standard cells
-   full load at 100 MHz                            2,364 clk_core cycles (23.6 us)
+   full load at 100 MHz                            2,364 clk_core cycles (23.64 us)
    shift simulation of the netlist                 8 of 8 chains pass                        every chain
-   stuck-at test coverage, collapsed faults        98.64% (98.88% of all faults)             98%
-   stuck-at patterns                               2 flush, 1,738 capture and 2 reset
-                                                   patterns, 41.48 ms, 16,580,996 bits
-   simulation of every pattern on the netlist      0 mismatches in 4,146,893 cycles          no mismatch
-   flush, 2 reset and 8 capture patterns with SDF  pass at the slow and fast corners         pass
+   stuck-at test coverage, collapsed faults        98.65% (98.87% of all faults)             98%
+   stuck-at patterns                               2 flush, 1,791 capture and 1 reset
+                                                   pattern, 42.72 ms, 17,075,692 bits
+   simulation of every pattern on the netlist      0 mismatches in 4,270,182 cycles          no mismatch
+   flush, reset and 8 capture patterns with SDF    pass at the slow and fast corners         pass
    DRC, LVS                                        0 markers, pass                           no marker
    ==============================================  ========================================  ==================
 
 Limitations
 ===========
 
-The figures here are from run full33 (release 1.5, commit ``6b6aec4``)
-unless an item names another run.
+The figures here are from run full35 unless an item names another run.
 
 * Simultaneous switching of the dose port keeps the ground bounce within
   the input pad's switching point less 0.1 V only up to 1.30 nH per I/O
@@ -481,18 +460,19 @@ unless an item names another run.
   1.47 nH; neither was built. The budget rests on a DC sweep of the input
   pad, since the kit's I/O documents give no threshold.
 
-* Stuck-at test coverage is 98.64% of the collapsed faults. The faults that
+* Stuck-at test coverage is 98.65% of the collapsed faults. The faults that
   the patterns do not detect are listed by class in ``test/undetected.txt``.
-  Around the memories, whose enables test_mode holds low, 784 classes need
-  a memory output and 3,814 show only at memory inputs. 1,251 clock and
+  Around the memories, whose enables test_mode holds low, 779 classes need
+  a memory output and 3,815 show only at memory inputs. 1,241 clock and
   scan enable classes are only possibly detected, because the flush leaves
   a flop's unknown power-up value in the faulty machine.
-* A quarter of the detected classes count as detected by the sequential
-  simulation of the two flush patterns. Run them first.
+* About a quarter of the detected classes (40,539 of 148,132) count as
+  detected by the sequential simulation of the two flush patterns. Run them
+  first.
 * The test applies capture at 25 MHz and covers stuck-at faults only, not
   transition faults.
-* The timing simulation with SDF covers the flush, the two reset patterns
-  and the first eight capture patterns only, and Icarus leaves out the kit's
+* The timing simulation with SDF covers the flush, the reset pattern and
+  the first eight capture patterns only, and Icarus leaves out the kit's
   conditional timing arcs, the memories' arcs and every timing check, the
   reset pins' recovery among them.
 
@@ -501,20 +481,23 @@ unless an item names another run.
   check counts the bond pads' TopMetal2 pins with the signal nets. The route
   layer check reads every wire and via of the final DEF's signal nets and
   found none above Metal5.
-* Shift and capture hold at the fast corner is +0.040 ns on a chain link
-  inside shift group 0, the chip's thinnest margin. Keep the tester's scan
-  inputs within the shift window of the specification, 10 to 20 ns after the
-  group edge; the scan-in paths themselves hold by 9.4 ns or more there.
-* spi_sclk's skew, 0.540 ns, is the closest to the 0.6 ns limit.
+* The chip's thinnest hold margin is +0.052 ns, in function mode at the
+  fast corner on dose_data[4] and in shift and capture on the chain link
+  from u_span_fill/left_entry[11] to u_spi_regs/u_slave/write_addr[3]
+  (shift group 3). The shift constraints apply the tester's scan inputs 10
+  to 20 ns after the group edge, so keep the tester within that window.
+* Shift group 3's skew, 0.580 ns, and spi_sclk's, 0.555 ns, are the closest
+  to the 0.6 ns limit.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. Run full32's own sign-off ran
-  them and found no marker.
+  DRC rules on a chip of over 10,000 cells. The sign-off run at ``d4964af``
+  on full35's build ran them and found no marker.
 * The spare groups stay 50 um or more from every memory, so a fix to the
   logic in the channel between u_seg_hi and u_seg_lo takes spares from
-  outside it, up to about 0.6 mm away at the channel's west end.
+  outside it. The distance from that channel to the nearest spare flop was
+  not measured for this release.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
-  trunk measures 0.32 ns/mm on extracted wires against the plan's
+  trunk measures 0.31 ns/mm on extracted wires against the plan's
   0.4 ns/mm. Holding the clock nets to Metal4 and Metal5 was tried in runs
   full10 and full11. With double width and spacing two trunk nets stayed
   open, and at the default width the trunk measured the same rate, setup
