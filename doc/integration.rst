@@ -9,12 +9,11 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-These notes describe release 1.6, commit ``d4964af``, whose hand-off views
-come from run full35. At that commit the sign-off command and its release
-bars both ended SIGNOFF PASS on full35's build. That build was not made from
-an empty build folder at the release commit, because it reused the stages up
-to routing from commit ``032b669``, so the release is not yet signed off as
-its requirements define it. The figures are collected under Figures and
+These notes describe release 1.6, commit ``d4964af``, which is signed off.
+Its sign-off run, full36, built the chip from a clean checkout of that
+commit with an empty build folder and ended SIGNOFF PASS with every project
+script passed, and the release bars passed on the same build. The hand-off
+views come from run full36, and its figures are collected under Figures and
 Limitations.
 
 Die and pads
@@ -71,7 +70,7 @@ Package and board
 
 The I/O supply analysis (``make io_supply``, the specification's Pad ring
 supply section) sets these requirements. Its report is ``supply/io_supply.txt``
-among the hand-off views, and the figures below are from run full35.
+among the hand-off views, and the figures below are from run full36.
 
 .. table:: Package and board requirements
 
@@ -407,10 +406,9 @@ shift_ir`` on sign-off's slow-corner extraction.
 Figures
 =======
 
-The figures below come from run full35 with extracted parasitics, and those
-of the sign-off command from its run at commit ``d4964af`` on full35's build.
+The figures below come from run full36 with extracted parasitics.
 
-.. table:: Figures of release 1.6 (run full35)
+.. table:: Figures of release 1.6 (run full36)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
@@ -450,7 +448,7 @@ of the sign-off command from its run at commit ``d4964af`` on full35's build.
 Limitations
 ===========
 
-The figures here are from run full35 unless an item names another run.
+The figures here are from run full36 unless an item names another run.
 
 * Simultaneous switching of the dose port keeps the ground bounce within
   the input pad's switching point less 0.1 V only up to 1.30 nH per I/O
@@ -489,8 +487,8 @@ The figures here are from run full35 unless an item names another run.
 * Shift group 3's skew, 0.580 ns, and spi_sclk's, 0.555 ns, are the closest
   to the 0.6 ns limit.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. The sign-off run at ``d4964af``
-  on full35's build ran them and found no marker.
+  DRC rules on a chip of over 10,000 cells. The sign-off run full36 ran
+  them and found no marker.
 * The spare groups stay 50 um or more from every memory, so a fix to the
   logic in the channel between u_seg_hi and u_seg_lo takes spares from
   outside it. The distance from that channel to the nearest spare flop was
