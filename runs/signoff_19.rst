@@ -93,8 +93,18 @@ in another order, since ``write_timing_model`` does not sort its arcs.
 pixel for pixel (ImageMagick ``compare -metric AE`` reads 0), and the
 pictures in ``runs/`` are now full36's.
 
-Not run
--------
+Fault injection
+---------------
 
-``make fault_check`` is not part of ``make signoff``, and it had not
-ended on full36's build when this record was written.
+``make fault_check`` is not part of ``make signoff``. It ran on full36's
+build after make had ended, in 5,177 s on 7 jobs::
+
+    DS by reset patterns: 50 injected, 50 mismatched
+    DS by capture patterns: 100 injected, 100 mismatched
+    DI by flush patterns: 50 injected, 50 mismatched
+    AU: 4 injected, 0 mismatched
+    UU: 35 injected, 0 mismatched
+    TI: 13 injected, 0 mismatched
+    BL: 39 injected, 0 mismatched
+    RE: 9 injected, 0 mismatched
+    FAULT INJECTION PASS
