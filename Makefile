@@ -24,7 +24,7 @@ ORFS_RESULTS := build/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_SCRIPTS := $(call stamp,flow/load.tcl constraints/func.sdc)
 
-.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants formal variant_probe four_state early ci clean
+.PHONY: signoff eco final_clock_report all cases synth floorplan scan pdn place report stitch chains cts clock_report hold_area route_layers route_layers_cases picture check bench mutants formal variant_probe four_state tm2_wide_space_cases early ci clean
 
 all: report picture
 
@@ -340,6 +340,10 @@ io_supply: $(BUILD)/final.def $(BUILD)/shift_activity.vcd
 io_ring_cases:
 	python3 scripts/io_ring_cases.py
 
+# The TopMetal2 wide-line space check on its cases: each must give its count of markers, and the two that it cannot judge must stop it
+tm2_wide_space_cases:
+	python3 scripts/tm2_wide_space_cases.py
+
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
 	signoff run signoff/briar_vrc.toml --early $(BUILD)/4_place.odb -j $(NUM_CORES)
@@ -421,7 +425,7 @@ handoff:
 	python3 scripts/handoff_views.py manifest --dir $(HANDOFF) --signoff $(SIGNOFF_OUT) $(HANDOFF_TAGS)
 
 # Continuous integration
-ci: mutants formal variant_probe four_state route_layers_cases atpg_cases io_ring_cases check early
+ci: mutants formal variant_probe four_state route_layers_cases atpg_cases io_ring_cases tm2_wide_space_cases check early
 
 clean:
 	rm -rf build/orfs $(BUILD)

@@ -995,7 +995,9 @@ Power grid
 ----------
 
 A core ring, joined by every VDD and VSS pad, feeds a core grid of
-TopMetal1 and TopMetal2 straps. Metal5 straps cross each SRAM's Metal4
+TopMetal1 and TopMetal2 straps. The VDD and VSS rings are 10 um wide and
+keep 5 um apart, as the kit's rule TM2.bR asks beside a TopMetal2 line wider
+than 5 um over a parallel run of more than 50 um. Metal5 straps cross each SRAM's Metal4
 supply pins. On the east and west sides, TopMetal2 straps at the grid's pitch
 cross from the ring to the rails inside the pads, so they join every pad of
 those sides. On the north and south sides each core supply pad has a strap of

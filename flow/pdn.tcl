@@ -21,7 +21,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE
 
 # Core ring fed by every core supply pad
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
+# The VDD and VSS rings are 10 um wide and run side by side, so they keep 5 um apart: the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (checked by flow/tm2_wide_space.drc). TopMetal1 keeps the same space, so that the sides meet at the corners.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 -connect_to_pads
 
 # Cell rails and top straps
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

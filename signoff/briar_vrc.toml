@@ -10,6 +10,10 @@ synth = "build/briar_vrc/1_synth.v"
 odb = "build/briar_vrc/$stage.odb"
 gds = "build/briar_vrc/final.gds"
 
+# The kit's recommended rule TM2.bR, which its sign-off deck leaves out
+[decks]
+own = ["flow/tm2_wide_space.drc"]
+
 # Modes
 [[mode]]
 name = "func"
