@@ -406,7 +406,8 @@ shift_ir`` on sign-off's slow-corner extraction.
 Figures
 =======
 
-The figures below come from run full36 with extracted parasitics.
+The figures below come from run full36 with extracted parasitics, except
+the TM2.bR row, which comes from the power grid stage of the same flow.
 
 .. table:: Figures of release 1.6 (run full36)
 
@@ -443,6 +444,8 @@ The figures below come from run full36 with extracted parasitics.
    simulation of every pattern on the netlist      0 mismatches in 4,270,182 cycles          no mismatch
    flush, reset and 8 capture patterns with SDF    pass at the slow and fast corners         pass
    DRC, LVS                                        0 markers, pass                           no marker
+   DRC, the kit's recommended rule TM2.bR          2 markers on the core ring (see           no marker
+                                                   Limitations)
    ==============================================  ========================================  ==================
 
 Limitations
@@ -486,6 +489,14 @@ The figures here are from run full36 unless an item names another run.
   to 20 ns after the group edge, so keep the tester within that window.
 * Shift group 3's skew, 0.580 ns, and spi_sclk's, 0.555 ns, are the closest
   to the 0.6 ns limit.
+* The core rings break the kit's recommended rule TM2.bR, which sign-off's
+  DRC leaves out: the VDD and VSS rings, each 10 um wide, run 3.0 um apart
+  on TopMetal2 over 1,415.36 um on the north and south sides, where the
+  rule asks 5.0 um beside a line wider than 5.0 um over a run of more than
+  50 um. The 2 markers are centred at (1071.84, 364.28) and (1071.84,
+  2274.16) um. This figure comes from the power grid stage of this
+  release's flow, not from run full36. A later commit draws the rings 5 um
+  apart.
 * The release bars (``signoff run --release``) leave out the kit's extra
   DRC rules on a chip of over 10,000 cells. The sign-off run full36 ran
   them and found no marker.
