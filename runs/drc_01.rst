@@ -64,4 +64,4 @@ VSS from 2262.66 to 2272.66 um and VDD from 2277.66 to 2287.66 um on the
 north side.
 
 The change moves the ring only. Sign-off of ``71d00e4`` from a clean
-checkout is run full37.
+checkout is run full37 (``runs/signoff_20.rst``).
