@@ -35,9 +35,16 @@ failed the record check on one figure::
 The check's own summary speaks of figures within 2% of
 ``runs/signoff.csv``, and 18,818 is 0.14% over 18,792, but the item's message
 gives 0.02 as its bound. The record of ``runs/signoff.csv`` is release 1.6's
-(run full35). Why 26 more endpoints fall under the exceptions was not
-looked into. The record has not been renewed from full37, so release 1.6
-stays the signed-off release.
+(run full35). ``scripts/exception_table.py`` on full37's final database
+counts the same 18,818. Its table, set beside the one in the specification,
+which comes from run full30, shows where the counts moved: summed over the
+exceptions' rows, the pad or diode pins under an exception rose from 70 to
+133 (33 on the reset net's exception, where full30 had 6) and the SCD pins
+fell from 107 to 97, with D, reset and memory pins unchanged. So the
+excepted endpoints grow with the antenna diodes that full37's routing
+added. Full36's database was not at hand, so the 26 endpoints over release
+1.6 were not listed one by one. The record has not been renewed from
+full37, so release 1.6 stays the signed-off release.
 
 .. table:: Runs full36 and full37, from sign-off's figures
 
