@@ -80,7 +80,10 @@ Before sign-off, the four-state run, the floorplan and scan targets, the
 chain check (chains of 575 to 591 flops, 2.78% apart; group shares 24.69
 to 25.35%), the hold area, the route layers (``ROUTE LAYERS PASS``), the
 shift simulation, the ATPG and the simulation of every pattern (0
-mismatches) passed. The shift IR drop, the timing simulation, the I/O
-supply analysis, the hand-off views and the clock report run after
-sign-off; they had not ended when this record was written, and ``make
-signoff`` cannot end in a pass, since the verdict is SIGNOFF FAIL.
+mismatches) passed. After sign-off, the shift IR drop on sign-off's
+slow extraction passed (``SHIFT IR PASS``): 0.167% on VDD and 0.163% on
+VSS at 1.25 times 30.40 mW, where full36 gave 0.165% and 0.164% at 1.25
+times 30.44 mW. The timing simulation, the I/O supply analysis, the
+hand-off views and the clock report had not ended when this record was
+written, and ``make signoff`` cannot end in a pass, since the verdict is
+SIGNOFF FAIL.
