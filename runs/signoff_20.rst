@@ -44,7 +44,8 @@ fell from 107 to 97, with D, reset and memory pins unchanged. So the
 excepted endpoints grow with the antenna diodes that full37's routing
 added. Full36's database was not at hand, so the 26 endpoints over release
 1.6 were not listed one by one. The record has not been renewed from
-full37, so release 1.6 stays the signed-off release.
+full37, so release 1.6 stays the signed-off release, and the miss is the
+pending row ``briar_vrc:record:excepted_endpoints``.
 
 .. table:: Runs full36 and full37, from sign-off's figures
 
