@@ -1,6 +1,6 @@
 # TopMetal2 space beside wide lines
 # The kit's layout rules, TopMetal2, rule TM2.bR: where at least one of two TopMetal2 lines is wider than 5.0 um and they run side by side for more than 50.0 um, they keep at least 5.0 um apart. The kit marks the rule as recommended, and its sign-off deck leaves recommended rules out, so this script is the chip's check of it. The rule is not checked inside inductor (IND) regions; the chip draws no inductor, so an IND shape stops the check instead of hiding a space from it.
-# Run by the sign-off command as an own deck (input and report given), and by tests/drc_rule_cases.py on its cases.
+# Run by the sign-off command as an own deck (input and report given), and by scripts/tm2_wide_space_cases.py on the cases of tests/cases/tm2_wide_space.json.
 
 source($input, $top_cell)
 report("TopMetal2 space beside wide lines", $report)
