@@ -1141,11 +1141,11 @@ the reset pin of nearly every flop.
 The sign-off report counts the same pairs of exception and endpoint. Its
 excepted_endpoints figure counts an endpoint once for each exception that
 reaches it and once in each mode, as the last column of the second table
-does, and its timed_endpoints figure is the sum of the first column. In runs
-full21, full24r and full25 (release 1.0) both figures equal these sums. The
+does, and its timed_endpoints figure is the sum of the first column. In run
+full37 both figures equal these sums (18,818 and 42,289). The
 endpoints under some exception, each counted once in each mode, come to
 about half of that sum, because every bound and its hold false path reach the same endpoints. The six
 set_case_analysis commands that select the modes are counted among
-sign-off's exceptions (35 in runs full21, full24r and full25), but they
+sign-off's exceptions (35 in run full37), but they
 reach no endpoint of their own and are not in the table, which holds the
 other 29.
