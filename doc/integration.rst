@@ -9,12 +9,12 @@ takes dose lines from its east port, or you take its hand-off views into a
 package or board-level flow. The function and the port protocols are given
 in the Briar-VRC specification and the Briar-VRC interface document.
 
-These notes describe release 1.6, commit ``d4964af``, which is signed off.
-Its sign-off run, full36, built the chip from a clean checkout of that
-commit with an empty build folder and ended SIGNOFF PASS with every project
-script passed, and the release bars passed on the same build. The hand-off
-views come from run full36, and its figures are collected under Figures and
-Limitations.
+These notes describe release 1.7, commit ``be037d4``, which is signed off.
+Its chip was built by run full37 from a clean checkout of ``71d00e4``, which
+has the same flow inputs, with an empty build folder. On that build the
+sign-off at ``be037d4`` ended SIGNOFF PASS with every project script passed,
+and the release bars passed as well. The hand-off views come from run full37,
+and its figures are collected under Figures and Limitations.
 
 Die and pads
 ============
@@ -70,7 +70,7 @@ Package and board
 
 The I/O supply analysis (``make io_supply``, the specification's Pad ring
 supply section) sets these requirements. Its report is ``supply/io_supply.txt``
-among the hand-off views, and the figures below are from run full36.
+among the hand-off views, and the figures below are from run full37.
 
 .. table:: Package and board requirements
 
@@ -406,29 +406,28 @@ shift_ir`` on sign-off's slow-corner extraction.
 Figures
 =======
 
-The figures below come from run full36 with extracted parasitics, except
-the TM2.bR row, which comes from the power grid stage of the same flow.
+The figures below come from run full37 with extracted parasitics.
 
-.. table:: Figures of release 1.6 (run full36)
+.. table:: Figures of release 1.7 (run full37)
 
    ==============================================  ========================================  ==================
    figure                                          measured                                  limit
    ==============================================  ========================================  ==================
-   setup slack, func, slow, typical and fast       +0.083, +3.053, +3.460 ns                 0 or more
-   hold slack, func, slow, typical and fast        +0.230, +0.119, +0.052 ns                 0 or more
-   setup slack, shift and capture, slow            +0.338 ns (rst_n to                       0 or more
+   setup slack, func, slow, typical and fast       +0.242, +2.920, +3.366 ns                 0 or more
+   hold slack, func, slow, typical and fast        +0.170, +0.102, +0.050 ns                 0 or more
+   setup slack, shift and capture, slow            +0.832 ns (rst_n to                       0 or more
                                                    u_intersect/writeback_slot[6])
-   hold slack, shift and capture, fast             +0.052 ns (chain link from                0 or more
-                                                   u_span_fill/left_entry[11] to
-                                                   u_spi_regs/u_slave/write_addr[3])
-   clk_core insertion and skew, func               3.199 ns, 0.377 ns                        3.5 ns, 0.6 ns
-   shift groups 0 to 3, skew                       0.253, 0.183, 0.150, 0.580 ns             0.6 ns
-   power, functional workload, slow                25.11 mW (bench workload run)
-   power, shift workload, slow                     30.44 mW (gate-level shift with random
+   hold slack, shift and capture, fast             +0.050 ns (chain link from                0 or more
+                                                   u_span_fill/add_dose[16] to
+                                                   u_dose_port/queue_read)
+   clk_core insertion and skew, func               3.178 ns, 0.366 ns                        3.5 ns, 0.6 ns
+   shift groups 0 to 3, skew                       0.269, 0.184, 0.147, 0.589 ns             0.6 ns
+   power, functional workload, slow                25.09 mW (bench workload run)
+   power, shift workload, slow                     30.40 mW (gate-level shift with random
                                                    data)
-   static IR drop, functional workload             0.138% at 25.11 mW                        1.6% at its power
-   static IR drop, shift workload                  0.165% VDD, 0.164% VSS at 1.25 x          2% at 1.25 x power
-                                                   30.44 mW
+   static IR drop, functional workload             0.140% at 25.09 mW                        1.6% at its power
+   static IR drop, shift workload                  0.167% VDD, 0.163% VSS at 1.25 x          2% at 1.25 x power
+                                                   30.40 mW
    static IR drop, IOVDD and IOVSS ring            0.175 mV, 0.304 mV at 1.25 x 5.25 mA      2% at 1.25 x
                                                    (shift, fast)                             current
    largest inductance per I/O supply pin           1.30 nH at fast, 2.82 nH at typical,      usual 1 to 10 nH
@@ -441,17 +440,16 @@ the TM2.bR row, which comes from the power grid stage of the same flow.
    stuck-at test coverage, collapsed faults        98.65% (98.87% of all faults)             98%
    stuck-at patterns                               2 flush, 1,791 capture and 1 reset
                                                    pattern, 42.72 ms, 17,075,692 bits
-   simulation of every pattern on the netlist      0 mismatches in 4,270,182 cycles          no mismatch
+   simulation of every pattern on the netlist      0 mismatches in 4,272,555 cycles          no mismatch
    flush, reset and 8 capture patterns with SDF    pass at the slow and fast corners         pass
    DRC, LVS                                        0 markers, pass                           no marker
-   DRC, the kit's recommended rule TM2.bR          2 markers on the core ring (see           no marker
-                                                   Limitations)
+   DRC, the kit's recommended rule TM2.bR          0 markers (the project's own deck)        no marker
    ==============================================  ========================================  ==================
 
 Limitations
 ===========
 
-The figures here are from run full36 unless an item names another run.
+The figures here are from run full37 unless an item names another run.
 
 * Simultaneous switching of the dose port keeps the ground bounce within
   the input pad's switching point less 0.1 V only up to 1.30 nH per I/O
@@ -464,10 +462,10 @@ The figures here are from run full36 unless an item names another run.
 * Stuck-at test coverage is 98.65% of the collapsed faults. The faults that
   the patterns do not detect are listed by class in ``test/undetected.txt``.
   Around the memories, whose enables test_mode holds low, 779 classes need
-  a memory output and 3,815 show only at memory inputs. 1,241 clock and
+  a memory output and 3,810 show only at memory inputs. 1,241 clock and
   scan enable classes are only possibly detected, because the flush leaves
   a flop's unknown power-up value in the faulty machine.
-* About a quarter of the detected classes (40,539 of 148,132) count as
+* About a quarter of the detected classes (40,541 of 148,128) count as
   detected by the sequential simulation of the two flush patterns. Run them
   first.
 * The test applies capture at 25 MHz and covers stuck-at faults only, not
@@ -482,31 +480,29 @@ The figures here are from run full36 unless an item names another run.
   check counts the bond pads' TopMetal2 pins with the signal nets. The route
   layer check reads every wire and via of the final DEF's signal nets and
   found none above Metal5.
-* The chip's thinnest hold margin is +0.052 ns, in function mode at the
-  fast corner on dose_data[4] and in shift and capture on the chain link
-  from u_span_fill/left_entry[11] to u_spi_regs/u_slave/write_addr[3]
-  (shift group 3). The shift constraints apply the tester's scan inputs 10
+* The chip's thinnest hold margin is +0.050 ns, at the fast corner in
+  every mode, on the chain link from u_span_fill/add_dose[16] to
+  u_dose_port/queue_read (shift group 3). The thinnest at a port is
+  dose_data[2]'s, +0.054 ns in function mode at the fast corner. The shift constraints apply the tester's scan inputs 10
   to 20 ns after the group edge, so keep the tester within that window.
-* Shift group 3's skew, 0.580 ns, and spi_sclk's, 0.555 ns, are the closest
+* Shift group 3's skew, 0.589 ns, and spi_sclk's, 0.566 ns, are the closest
   to the 0.6 ns limit.
-* The core rings break the kit's recommended rule TM2.bR, which sign-off's
-  DRC leaves out: the VDD and VSS rings, each 10 um wide, run 3.0 um apart
-  on TopMetal2 over 1,415.36 um on the north and south sides, where the
-  rule asks 5.0 um beside a line wider than 5.0 um over a run of more than
-  50 um. The 2 markers are centred at (1071.84, 364.28) and (1071.84,
-  2274.16) um. This figure comes from the power grid stage of this
-  release's flow, not from run full36. A later commit draws the rings 5 um
-  apart.
+* Sign-off's DRC runs the kit's deck without its recommended rules. The
+  project's own deck checks one of them, TM2.bR (5 um of space beside a
+  TopMetal2 line wider than 5 um, which the 10 um core rings need), and
+  found no marker. The kit's other recommended rules were run only on a
+  stream of the power grid stage, for TopMetal1, TopMetal2 and TopVia2,
+  with no marker.
 * The release bars (``signoff run --release``) leave out the kit's extra
-  DRC rules on a chip of over 10,000 cells. The sign-off run full36 ran
-  them and found no marker.
+  DRC rules on a chip of over 10,000 cells. The sign-off run at
+  ``be037d4`` ran them and found no marker.
 * The spare groups stay 50 um or more from every memory, so a fix to the
   logic in the channel between u_seg_hi and u_seg_lo takes spares from
   outside it. The distance from that channel to the nearest spare flop was
   not measured for this release.
 * The clock trunks from the pads to the clock root run mostly on Metal2 and
   Metal3, not on Metal4 and Metal5 as the specification plans. The clk_core
-  trunk measures 0.31 ns/mm on extracted wires against the plan's
+  trunk measures 0.30 ns/mm on extracted wires against the plan's
   0.4 ns/mm. Holding the clock nets to Metal4 and Metal5 was tried in runs
   full10 and full11. With double width and spacing two trunk nets stayed
   open, and at the default width the trunk measured the same rate, setup

@@ -64,4 +64,4 @@ row comes from the sign-off run with extracted parasitics.
    "full34, die width fixed, from an empty build", 032b669, "GDS, full sign-off (FAIL: electrical on one SRAM output pin's load, record), ATPG at 98.65% with 0 mismatches", +0.099, 0, +0.051, 0, 0, "665,965", signoff_17.rst
    "full35, read flops held in the ECO, from full34's routed database", "0df60ab, then d4964af for sign-off", "GDS, full sign-off (FAIL on full34's stale pending rows), then sign-off and --release at d4964af (PASS), timing simulation (PASS)", +0.083, 0, +0.052, 0, 0, "666,077", signoff_18.rst
    "full36, release 1.6 from an empty build", d4964af, "GDS, full sign-off (PASS) with every project script, then --release (PASS); routed DEF equal to full34, final DEF and netlist equal to full35", +0.083, 0, +0.052, 0, 0, "666,077", signoff_19.rst
-   "full37, core rings 5 um apart (TM2.bR), from an empty build", 71d00e4, "GDS, full sign-off (FAIL: record, excepted_endpoints 18,818 against 18,792; 28 checks passed, own TM2.bR deck 0 markers)", +0.242, 0, +0.050, 0, 0, "666,048", signoff_20.rst
+   "full37, release 1.7 from an empty build, core rings 5 um apart (TM2.bR)", "71d00e4, then be037d4 for sign-off", "GDS, full sign-off (FAIL: record, excepted_endpoints 18,818 against 18,792), then --record; make signoff at be037d4 on the same build (PASS, own TM2.bR deck 0 markers) with every project script, then --release (PASS)", +0.242, 0, +0.050, 0, 0, "666,048", signoff_20.rst
